@@ -344,11 +344,13 @@ planned 7,500 um2 of cells, 52% utilization at the start gives a core of about
 101,800 um2, or 504 x 202 um. The outline is fixed at RTL freeze from the measured synthesis
 area.
 
-At RTL freeze the synthesized netlist holds 6,917 um2 of standard cells by their LEF
-outlines, so cells and macros take 52,327 um2. At 52% utilization the core is 100,629 um2,
-which at 2.5:1 and on the row and site grid is 501.55 x 200.61 um. With the 1.08 um margin
-the die is 503.71 x 202.77 um, long side west to east. ``flow/floorplan.py`` derives these
-figures from the synthesized database at every run (run r03).
+At RTL freeze the synthesized netlist holds 7,079 um2 of standard cells by their LEF
+outlines, so cells and macros take 52,489 um2. At 52% utilization the core is 100,940 um2,
+which at 2.5:1 and on the row and site grid is 502.36 x 200.88 um. With the 1.08 um margin
+the die is 504.52 x 203.04 um, long side west to east. ``flow/floorplan.py`` derives these
+figures from the synthesized database at every run (run r05). Before the store columns' OR
+trees were kept apart (README, section RTL freeze) the cells took 6,917 um2 and the core was
+501.55 x 200.61 um (run r03).
 
 .. list-table::
    :header-rows: 1

@@ -91,4 +91,8 @@ export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL            = $(wildcard $(LSR_ROOT)/flow/scan_swap.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(LSR_ROOT)/flow/scan_stitch.tcl)
 
+# placement regions of the specification's floorplan, before the first placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LSR_ROOT)/flow/regions.tcl
+export PRE_DETAIL_PLACE_TCL          = $(LSR_ROOT)/flow/regions_release.tcl
+
 export NUM_CORES = 8

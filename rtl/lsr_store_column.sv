@@ -38,7 +38,10 @@ module lsr_store_column #(
   logic [3:0][7:0]   sram_address;
   logic [3:0][255:0] read_data;
   logic [3:0][3:0]   select;
-  logic [3:0][255:0] column_word;
+  // Kept as nets so that synthesis cannot merge the OR trees of neighbouring columns: merged, the
+  // read data of columns 0 and 3 ran to the channels of columns 1 and 2, which overflowed in global
+  // routing (run r04, congestion report).
+  (* keep *) logic [3:0][255:0] column_word;
 
   // request decode
   for (genvar port = 0; port < 4; port++) begin : port_match

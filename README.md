@@ -42,9 +42,16 @@ The design is not signed off. What is not met stands in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9c7c447. From then on an RTL change needs a reason from a report, a
-review or a failing test. The outline that 52% utilization gives for the frozen design is
-derived in the specification (section Floorplan): a core of 501.55 x 200.61 um.
+The RTL was frozen at commit 9c7c447. From then on an RTL change needs a reason from a report, a
+review or a failing test. Changes since the freeze, each with its reason:
+
+- `(* keep *)` on each store column's `column_word` (rtl/lsr_store_column.sv). Global routing of
+  run r04 overflowed where the read data of columns 0 and 3 ran to the channels of columns 1 and 2:
+  synthesis had merged the OR trees of neighbouring columns into one. Function unchanged; the bench
+  passes as before (run r05).
+
+The outline that 52% utilization gives for the frozen design is derived in the specification
+(section Floorplan): a core of 502.36 x 200.88 um (501.55 x 200.61 um before the change above).
 
 ## Known weaknesses
 
