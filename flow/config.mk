@@ -56,7 +56,9 @@ export PLACE_PINS_ARGS      = -exclude top:* -exclude left:* -exclude right:*
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+# Routability-driven: with the columns' OR trees apart, global routing still overflowed beside column 1's
+# chain register (placed database of run r05, 402 gcells after ten extra iterations).
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # cells added by repair join the supply nets after each stage that adds them
 export POST_DETAIL_PLACE_TCL  = $(LSR_ROOT)/flow/supplies.tcl
@@ -84,15 +86,16 @@ export TNS_END_PERCENT = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # routing
+# the platform's layer adjustment of 0.25 is kept on M2 and M3 (pin access) and eased on M4 to M7
+export PRE_GLOBAL_ROUTE_TCL = $(LSR_ROOT)/flow/grt_layers.tcl
+# What overflow remains after the extra iterations goes on to detailed routing, which mends local
+# overflow, and stands in the run's record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # scan swap after the floorplan and stitching after the first placement, when their scripts exist
 export POST_FLOORPLAN_TCL            = $(wildcard $(LSR_ROOT)/flow/scan_swap.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(LSR_ROOT)/flow/scan_stitch.tcl)
-
-# placement regions of the specification's floorplan, before the first placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LSR_ROOT)/flow/regions.tcl
-export PRE_DETAIL_PLACE_TCL          = $(LSR_ROOT)/flow/regions_release.tcl
 
 export NUM_CORES = 8

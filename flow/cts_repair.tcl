@@ -12,6 +12,14 @@ $toggle_clock connect [[$select findITerm Y] getNet]
 $toggle setLocation {*}[$select getLocation]
 $toggle setPlacementStatus PLACED
 
+# the selects, firm through the tree step, may move again
+foreach name {clock_mux.test_select.select clock_divider.test_select.select} {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# macro clock pins ahead of their registers
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 # scan chains by leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
@@ -23,9 +31,9 @@ estimate_parasitics -placement
 
 # repair
 # Setup repair is bounded, because clock-gate enables that the tree leaves short of time cannot be
-# mended by sizing and would otherwise hold the step for hours. Hold repair runs to the end.
+# mended by sizing and would otherwise hold the step for hours.
 repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold
+# Hold is repaired after this step, one corner and one mode per session (flow/hold_repair.tcl).
 detailed_placement
 check_placement -verbose
 global_connect

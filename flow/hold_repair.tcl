@@ -1,0 +1,47 @@
+# Hold repair after the tree, one corner per session, in sign-off's own modes.
+# The tree step's session holds both corners, which gives the divided cfg clock the slow corner's
+# latency up to its divider at the fast one too, and its constraints leave test_mode free, which also
+# times capture paths on scan_clk. Repaired there, 2,767 failing endpoints took 13,320 buffers and
+# stopped the step (RSZ-0060, run r06). Here one corner alone is loaded, and hold is repaired against
+# one of sign-off's modes, a session each (the flow runs func120 and then shift at the fast corner).
+# usage: openroad -exit -no_init -threads 8 flow/hold_repair.tcl
+#   env HOLD_ODB (database, rewritten in place), HOLD_ROOT (project root), HOLD_CORNER (fast or slow),
+#       HOLD_MODE (func120, func90 or shift)
+
+foreach name {HOLD_ODB HOLD_ROOT HOLD_CORNER HOLD_MODE} {
+  if {![info exists ::env($name)]} { error "hold_repair: $name is not set" }
+}
+set platform /opt/orfs/flow/platforms/asap7
+set tag [dict get {slow SS fast FF} $::env(HOLD_CORNER)]
+set libraries {}
+foreach {group date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
+  foreach vt {LVT RVT SLVT} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}${suffix}
+  }
+}
+foreach library $libraries {
+  if {![file exists $library]} { error "hold_repair: missing $library" }
+  read_liberty $library
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+read_db $::env(HOLD_ODB)
+source $platform/setRC.tcl
+# the tree is routed mostly on M5 (as in the tree step)
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set ::clock_tree_built 1
+set mode $::env(HOLD_MODE)
+read_sdc $::env(HOLD_ROOT)/constraints/$mode.sdc
+estimate_parasitics -placement
+puts "hold_repair: $mode at $::env(HOLD_CORNER) before: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+puts "hold_repair: $mode at $::env(HOLD_CORNER) after: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+# the tree step's legalizer window (cts_setup.tcl)
+detailed_placement -max_displacement {300 150}
+check_placement -verbose
+source $::env(HOLD_ROOT)/flow/supplies.tcl
+write_db $::env(HOLD_ODB)
+puts "hold_repair: written $::env(HOLD_ODB)"
