@@ -5,8 +5,8 @@ PLACED = $(RESULTS)/3_place.odb
 
 include flow/Makefile
 
-.PHONY: check flow-gate model-test bench place early placed-check floorplan-check signoff vectors \
-        clock-check clock-cases four-state scan-shift layout-image
+.PHONY: final-clock-check check flow-gate model-test bench place early placed-check floorplan-check signoff vectors \
+        clock-check clock-cases four-state scan-shift layout-image views
 
 # continuous integration
 check: model-test bench flow-gate
@@ -45,6 +45,15 @@ clock-check-%:
 	$(PYTHON) scripts/check_clocks.py --odb $(CTS_ODB) --sdc constraints/$(word 1,$(subst -, ,$*)).sdc \
 	  --mode $(word 1,$(subst -, ,$*)) --corner $(word 2,$(subst -, ,$*)) --json build/checks/clocks/$*.json
 
+# the same figures on the routed database with its extracted parasitics
+final-clock-check: $(addprefix final-clock-check-,$(CLOCK_RUNS))
+
+final-clock-check-%:
+	@mkdir -p build/checks/final_clocks
+	$(PYTHON) scripts/check_clocks.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --sdc constraints/$(word 1,$(subst -, ,$*)).sdc --mode $(word 1,$(subst -, ,$*)) \
+	  --corner $(word 2,$(subst -, ,$*)) --json build/checks/final_clocks/$*.json
+
 clock-cases:
 	bash tests/check_clocks_cases.sh
 
@@ -58,7 +67,26 @@ scan-shift:
 layout-image:
 	openroad -python -exit -no_init scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $(CURDIR)/build/checks/final.png
 
+# hand-off views: GDS, LEF abstract, Liberty for each corner (a session each), netlist, SPEF, SDC for
+# each mode and the pin order
+VIEWS = build/views
+FINAL_ODB = $(RESULTS)/6_final.odb
+VIEW_TOOL = openroad -exit -no_init -threads 4 scripts/write_views.tcl
+
+views: flow-final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/lsr.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/lsr.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/lsr.spef
+	for mode in func120 func90 shift; do cp constraints/$$mode.sdc $(VIEWS)/lsr_$$mode.sdc; done
+	VIEW_KIND=lef VIEW_ODB=$(FINAL_ODB) VIEW_OUT=$(VIEWS)/lsr.lef $(VIEW_TOOL)
+	VIEW_KIND=pins VIEW_ODB=$(FINAL_ODB) VIEW_OUT=$(VIEWS)/lsr_pins.csv $(VIEW_TOOL)
+	for corner in slow fast; do \
+	  VIEW_KIND=lib VIEW_ODB=$(FINAL_ODB) VIEW_SDC=constraints/func120.sdc VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS)/lsr_func120_$$corner.lib $(VIEW_TOOL) || exit 1; \
+	done
+
 # complete sign-off, hours; the own checks run after it whatever its verdict
 signoff: flow-final
 	-$(SIGNOFF) --out build/signoff/lsr
-	$(MAKE) -k clock-check four-state scan-shift
+	$(MAKE) -k final-clock-check four-state scan-shift views

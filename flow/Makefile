@@ -27,18 +27,20 @@ flow-global-place: flow-floorplan
 flow-place: flow-floorplan
 	$(ORFS) place
 
-# hold after the tree: the fast corner alone, in sign-off's func120 and then shift constraints
+# hold after the tree: the fast corner alone, in sign-off's func120 constraints
 HOLD_REPAIR = HOLD_ODB=$(FLOW_RESULTS)/4_cts.odb HOLD_ROOT=$(LSR_ROOT) HOLD_CORNER=fast \
               openroad -exit -no_init -threads 8 $(LSR_ROOT)/flow/hold_repair.tcl
 
 flow-cts: flow-place
 	$(ORFS) cts
 	@if [ ! -f $(FLOW_RESULTS)/4_cts.hold -o $(FLOW_RESULTS)/4_cts.hold -ot $(FLOW_RESULTS)/4_1_cts.odb ]; then \
-	  HOLD_MODE=func120 $(HOLD_REPAIR) && HOLD_MODE=shift $(HOLD_REPAIR) && touch $(FLOW_RESULTS)/4_cts.hold; \
+	  cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb && \
+	  HOLD_MODE=func120 $(HOLD_REPAIR) && touch $(FLOW_RESULTS)/4_cts.hold; \
 	fi
 
+# routing, the longest stage, takes twelve threads (a fixed count, so that runs repeat)
 flow-route: flow-cts
-	$(ORFS) route
+	$(ORFS) NUM_CORES=12 route
 
 flow-final: flow-route
 	$(ORFS) finish
