@@ -68,3 +68,43 @@ overflow is the global router's. A dash means the stage was not reached.
      - -
      - -
      - ``r04-scan-order.rst``
+   * - r05
+     - 1b00daa (placement without regions)
+     - clock tree (stopped, RSZ-0060)
+     - -
+     - -
+     - -
+     - 402 gcells (judge, placed)
+     - -
+     - 52,489 at synthesis
+     - ``r05-r08-congestion-and-tree.rst``
+   * - r07
+     - 1b00daa
+     - placement
+     - -
+     - -
+     - -
+     - 44,870 gcells (judge, placed)
+     - -
+     - -
+     - ``r05-r08-congestion-and-tree.rst``
+   * - r08
+     - 9d0a4f2
+     - global route (stopped)
+     - -2,193.6 (shift hold buffers)
+     - -85.4
+     - -
+     - 0 (judge, placed)
+     - -
+     - -
+     - ``r05-r08-congestion-and-tree.rst``
+   * - r09
+     - 9e37502
+     - detailed route (see record)
+     - -56.4 (global route)
+     - -0.5
+     - -23.7 (global route)
+     - 0 gcells
+     - 23,994 after the first iteration
+     - -
+     - ``r09-route.rst``

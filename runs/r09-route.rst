@@ -1,0 +1,31 @@
+r09: hold in func120 alone, global and detailed routing
+=======================================================
+
+Run r09 takes the placement and tree of run r08 (commit 9e37502 for the hold step) and
+repairs hold once after the tree, at the fast corner in func120's constraints::
+
+   hold_repair: func120 at fast before: hold -72.0 ps, TNS -19996.2 ps
+   [INFO RSZ-0046] Found 2344 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4280 hold buffers.
+   hold_repair: func120 at fast after: hold 10.0 ps
+
+Stage timer (``scripts/stage_timing.tcl``) in func120:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - after the hold repair, placement
+     - -27.6 ps / -0.15 ns
+     - (+10.0 ps in the repair's own estimate, clock wires on M5)
+   * - global route, global-route parasitics
+     - -56.4 ps / -0.48 ns
+     - -23.7 ps / -1.1 ns
+
+Global routing (twelve threads) needed nine extra iterations and ended with **no overflow**,
+24.3% of the resources used, 1,724,843 um of wire, 66,307 nets, in 9 minutes.
+
+Detailed routing (twelve threads): the first iteration took 48 minutes at 21.8 GB and left
+23,994 violations.

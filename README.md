@@ -23,18 +23,19 @@ in `runs/`.
 | Cells (synthesis) | about 48,000 (planned size), 144,000 at most | 48,558 (44,716 without buffers and ties) | r01, commit 0549b9a |
 | Crossbar width (`FETCH_WORDS`) | 2 to 4 | 4 (the setting of 2 cannot serve every footprint) | r01 |
 | Area at synthesis | | 51,625 um2 with macros | r01 |
-| Outline | 2.5:1 from 52% utilization | 500 x 200 um planned, 498 x 199 um from r01's area | r01 |
+| Outline | 2.5:1 from 52% utilization | core 502.36 x 200.88 um from the synthesis area (7,079 um2 of cells) | r05 |
 | Throughput | 786 Mpixel/s | 786.6, over 9 whole lines whose 2,560 pixels were all checked | signoff bench, commit of this README |
 | Bench runs on RTL | all pass, 40 s together | 9 of 9 pass, 27.5 s of runs | signoff bench, commit of this README |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 and 20 of 20 | signoff mutants, commit of this README |
 | Coverage of lines and branches | 90% | met | signoff coverage, commit of this README |
 | Placed setup WNS, SS, func120 | -49 ps or better | +109.0 ps (func90 +424.5 ps), ideal clocks, frozen RTL; +49.2 ps in r02 | r03, r02 |
-| Setup after the clock tree, SS, func120 | 0 | -67.2 ps (one clock-gate enable), placement parasitics | r04 |
-| Hold after the clock tree, FF, func120 | 0 | -156.2 ps, 7,570 hold buffers added | r04 |
-| Core skew, every sink with macros | 80 ps | 170.0 ps at SS, 134.1 ps at FF | r03 |
-| Insertion through the mux / to the cfg registers | 350 / 420 ps | 717.7 / 645.9 ps at SS | r03 |
-| SLVT share of cells | 25% | 10.3% after the tree step | r03 |
-| Global routing | no overflow | 332 gcells still overflowing after ten extra iterations, run stopped | r04 |
+| Setup after the clock tree, SS, func120 | 0 | -27.6 ps (TNS -0.15 ns), placement parasitics, after hold repair | r09 |
+| Setup after global routing, SS, func120 | 0 | -56.4 ps (TNS -0.48 ns), global-route parasitics | r09 |
+| Hold after global routing, FF / SS, func120 | 0 | -23.7 ps (TNS -1.1 ns) / +5.9 ps, global-route parasitics; 4,280 hold buffers from the repair after the tree | r09 |
+| Core skew, every sink with macros | 80 ps | 243.9 ps at SS, 189.7 ps at FF (macro pins earliest), placement parasitics | tree of r08, which r09 routes |
+| Insertion through the mux / to the cfg registers | 350 / 420 ps | 611.2 / 518.3 ps at SS, 423.9 / 314.6 ps at FF | tree of r08, which r09 routes |
+| SLVT share of cells | 25% | 9.49% after the tree step | tree of r08, which r09 routes |
+| Global routing | no overflow | no overflow (24.3% of the resources) | r09 |
 | Four-state simulation, control outputs after reset | none unknown | none unknown on the synthesized netlist | r03 |
 | Setup and hold after routing in every mode, IR drop, DRC, LVS, complete sign-off | see `signoff/lsr.limits.toml` | not reached | |
 
@@ -60,15 +61,20 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   takes pairs again, which the interface document leaves open), the jump-line limit in the
   register block (checked again in the scan timing, so the pins do not change), and an
   inverted overflow toggle at its synchronizer (cleared by every reset before it can act).
-- The clock trees do not meet the plan's insertion and skew targets. The tree builder balances
-  the registers fed straight from the mux output against the clock-gated branches by a chain of
-  delay buffers, which puts the core insertion near 700 ps, and leaves about 200 ps of skew
-  between gated branches. Ordering the scan chains by leaf clock net
-  halved the failing hold endpoints (run r04), but 7,570 hold buffers remain and the packer's
-  write data still misses hold by 156 ps at FF.
-- Global routing overflows where the spine meets the third bank column's channel, so the flow
-  has not yet reached detailed routing, GDS or the complete sign-off, and `make signoff` has not
-  run to its end.
+- The clock trees do not meet the plan's insertion and skew targets (tree of run r08: core
+  insertion 611 ps and skew 244 ps at SS). The tree builder balances the registers fed straight
+  from the mux against the clock-gated branches with chains of delay buffers, which sets the
+  insertion. The macros' gates are clocked ahead of those chains so that the banks' write-data
+  hold can be met (4,658 failing inputs at FF before, 714 after); that puts the banks' clock pins
+  up to 240 ps ahead of the latest registers, far more than the 30 ps the specification allows,
+  and is most of the skew.
+- The flow repairs hold in func120 only. A pass in shift constraints buffered the cfg registers'
+  functional inputs, which shift mode does not use (run r08), so shift-mode hold is left to
+  sign-off's judgement.
+- Global-route parasitics leave hold at FF at -23.7 ps (TNS -1.1 ns) and setup at SS at
+  -56.4 ps in func120 (run r09). No ECO stage on the routed database exists yet.
+- The mode-switch pulse-width check has not been repeated in a netlist simulation with the
+  layout's delays.
 
 ## Tools
 
@@ -88,11 +94,33 @@ placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin 
 --early` on the placed database. What is not met stands in `signoff/pending`, so the verdicts
 are SIGNOFF OPEN or PARTIAL. The flow gate takes about 25 minutes at 8 threads, and the whole test command about 32.
 
-`make signoff` rebuilds the flow to GDS, runs the complete sign-off (hours) and then the
-project's own checks of the clock trees (`scripts/check_clocks.py`: skew, insertion through
-the mux and to the cfg registers, SLVT share, utilization), a four-state simulation of the
-final netlist (`scripts/four_state_sim.py`) and a shift through every scan chain
-(`scripts/scan_shift_sim.py`). `make clock-cases` shows each clock check failing on its bad
+`make signoff` rebuilds the flow to GDS, runs the complete sign-off and then the project's own
+checks: the clock trees on the routed database with its SPEF (`scripts/check_clocks.py`: skew,
+insertion through the mux and to the cfg registers, SLVT share, utilization; `make clock-check`
+runs it on the tree step's database), a four-state simulation of the final netlist
+(`scripts/four_state_sim.py`), a shift through every scan chain (`scripts/scan_shift_sim.py`)
+and the hand-off views (`make views`, into `build/views/`: GDS, LEF abstract, Liberty for func120
+at each corner, each written in a session of its own from an SDC without the clock ports'
+driving cell, netlist, SPEF, the SDC of the three modes and the pin order of every edge).
+
+## Flow
+
+`flow/config.mk` drives OpenROAD-flow-scripts; `flow/Makefile` adds the project's steps.
+
+- Synthesis at the slow corner over LVT, RVT and SLVT; `flow/floorplan.py` derives the outline
+  and places the macros as the specification's floorplan section plans them.
+- Scan flops are swapped in after the floorplan and stitched into 16 chains by domain after the
+  first placement (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`).
+- Placement is timing- and routability-driven at a density of 0.60.
+- The tree step (`flow/cts_setup.tcl`, `flow/cts_repair.tcl`): clock wires estimated on M5,
+  every clock gate SLVT (ICGx5 before a macro, ICGx2 elsewhere), the mux's and the divider's
+  selects held beside the OR gate at the clock pins, the divider's flop clocked from the mux
+  output, the macros' gates clocked ahead of the tree's delay buffers (`flow/macro_clocks.tcl`),
+  the chains ordered by leaf clock net (`flow/scan_reorder.tcl`), then setup repair.
+- Hold is repaired after the tree at the fast corner alone, in func120's constraints
+  (`flow/hold_repair.tcl`).
+- Global routing keeps 0.25 of M2 and M3 for pin access and 0.15 of M4 to M7
+  (`flow/grt_layers.tcl`); detailed routing takes twelve threads, the other steps eight. `make clock-cases` shows each clock check failing on its bad
 inputs in `tests/cases/`. The shift simulation fails (exit 1) when a chain description gives a
 wrong length (`tests/cases/scan_chains_wrong_length.tsv`, written for the chains of run r04).
 
