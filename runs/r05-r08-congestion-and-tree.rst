@@ -137,3 +137,4 @@ endpoint ``axi_slave.state[3]/D`` at -503.7 ps), which shift mode does not use. 
 (``coef_table.host_ack`` to ``regs.access_rdata[4]``: -2,176 ps, TNS -85.4 ns, stage timer with
 placement parasitics). Routing was stopped in its global route, and the flow now repairs hold
 in func120 alone (run r09).
+The placed picture of run r08 is `r08-placed.png`.

@@ -10,7 +10,7 @@ gives each output pixel an affine source point from a double-buffered per-band t
 1,014 MHz (120 Hz) or 760.5 MHz (90 Hz). It is a flat ASAP7 block of about 48,600 cells,
 closed at the SS corner (0.63 V, 100 C).
 
-![Placed layout: banks in blue, flip-flops in orange, other cells in green (run r02)](runs/r02-placed.png)
+![Placed layout: banks in blue, flip-flops in orange, other cells in green (run r08, routability-driven)](runs/r08-placed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst` and the review findings in `doc/design_review.rst`. Runs are recorded
@@ -92,7 +92,7 @@ lock,design,bench,coverage,mutants`, and the flow gate: the flow from synthesis 
 placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin on its net),
 `scripts/check_floorplan.py` on the placed database and on its failing case, and `signoff run
 --early` on the placed database. What is not met stands in `signoff/pending`, so the verdicts
-are SIGNOFF OPEN or PARTIAL. The flow gate takes about 25 minutes at 8 threads, and the whole test command about 32.
+are SIGNOFF OPEN or PARTIAL. The flow gate took about 25 minutes at 8 threads before placement became routability-driven (run r08: placement 15 minutes), and the whole test command about 32.
 
 `make signoff` rebuilds the flow to GDS, runs the complete sign-off and then the project's own
 checks: the clock trees on the routed database with its SPEF (`scripts/check_clocks.py`: skew,
