@@ -29,3 +29,7 @@ Global routing (twelve threads) needed nine extra iterations and ended with **no
 
 Detailed routing (twelve threads): the first iteration took 48 minutes at 21.8 GB and left
 23,994 violations.
+
+On the global-routed database (its netlist written by ``write_verilog``), the project's own
+simulations pass: ``scripts/four_state_sim.py`` (every control output known after reset) and
+``scripts/scan_shift_sim.py`` (16 chains shift as described, 777 cycles).
