@@ -102,8 +102,12 @@ module lsr_axi_slave (
   assign s_axi_awready = state == WRITE_ACCEPT;
   assign s_axi_wready = state == WRITE_ACCEPT;
   assign s_axi_arready = state == READ_ACCEPT;
-  assign s_axi_bvalid = state == WRITE_RESPONSE;
-  assign s_axi_rvalid = state == READ_RESPONSE;
+  // The state register resets on the cfg clock, which may not run while the reset is held, so the
+  // responses are also held low by the reset itself, which asserts at once (AXI: a slave drives BVALID
+  // and RVALID low in reset). Without this, gate-level runs from a random start saw a write response
+  // before any write (gatesim on the synthesized netlist, run r09).
+  assign s_axi_bvalid = !reset && state == WRITE_RESPONSE;
+  assign s_axi_rvalid = !reset && state == READ_RESPONSE;
   assign s_axi_bresp = response_error ? RESP_SLVERR : RESP_OKAY;
   assign s_axi_rresp = response_error ? RESP_SLVERR : RESP_OKAY;
 

@@ -50,6 +50,11 @@ review or a failing test. Changes since the freeze, each with its reason:
   run r04 overflowed where the read data of columns 0 and 3 ran to the channels of columns 1 and 2:
   synthesis had merged the OR trees of neighbouring columns into one. Function unchanged; the bench
   passes as before (run r05).
+- `s_axi_bvalid` and `s_axi_rvalid` held low while the cfg reset is asserted
+  (rtl/lsr_axi_slave.sv). The gate-level runs on the synthesized netlist failed from one random
+  start ("AXI write response without a write" at 31 ns, all nine runs): the slave's state
+  register resets on the cfg clock, which need not run while the reset is held, and the AMBA AXI
+  specification has a slave drive BVALID and RVALID low in reset. The RTL bench passes as before.
 
 The outline that 52% utilization gives for the frozen design is derived in the specification
 (section Floorplan): a core of 502.36 x 200.88 um (501.55 x 200.61 um before the change above).
