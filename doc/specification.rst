@@ -350,7 +350,8 @@ which at 2.5:1 and on the row and site grid is 502.36 x 200.88 um. With the 1.08
 the die is 504.52 x 203.04 um, long side west to east. ``flow/floorplan.py`` derives these
 figures from the synthesized database at every run (run r05). Before the store columns' OR
 trees were kept apart (README, section RTL freeze) the cells took 6,917 um2 and the core was
-501.55 x 200.61 um (run r03).
+501.55 x 200.61 um (run r03). With the AXI responses held low in reset the cells take 7,077 um2
+and the outline is unchanged (synthesis of commit 5867cf1).
 
 .. list-table::
    :header-rows: 1

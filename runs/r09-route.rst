@@ -33,3 +33,13 @@ Detailed routing (twelve threads): the first iteration took 48 minutes at 21.8 G
 On the global-routed database (its netlist written by ``write_verilog``), the project's own
 simulations pass: ``scripts/four_state_sim.py`` (every control output known after reset) and
 ``scripts/scan_shift_sim.py`` (16 chains shift as described, 777 cycles).
+
+Gate-level runs (``signoff run --only gatesim`` with a scratch configuration naming these
+netlists): on the synthesized netlist of the RTL before commit 5867cf1 all nine runs failed
+from the first random start ("AXI write response without a write" at 31 ns), while the nine
+runs on r09's global-routed netlist passed from every start (9 of 18 items, 689 s). With the
+AXI responses held low in reset (commit 5867cf1), the synthesized netlist and r09's
+global-routed netlist pass 18 of 18, the switch run included (765 s).
+
+Detailed routing: 23,994 violations after the first iteration (48 minutes), 4,990 after the
+second (about 40 minutes); the third had begun when this was recorded.
