@@ -37,7 +37,7 @@ in `runs/`.
 | SLVT share of cells | 25% | 9.49% after the tree step | tree of r08, which r09 routes |
 | Global routing | no overflow | no overflow (24.3% of the resources) | r09 |
 | Four-state simulation, control outputs after reset | none unknown | none unknown on the synthesized netlist | r03 |
-| Setup and hold after routing in every mode, IR drop, DRC, LVS, complete sign-off | see `signoff/lsr.limits.toml` | not reached | |
+| Detailed routing, then setup and hold in every mode, IR drop, DRC, LVS, complete sign-off | see `signoff/lsr.limits.toml` | not reached: detailed routing had 4,990 violations after its second iteration (about 90 minutes at twelve threads) and had not finished | r09 |
 
 The design is not signed off. What is not met stands in `signoff/pending`.
 
@@ -79,7 +79,10 @@ The outline that 52% utilization gives for the frozen design is derived in the s
 - Global-route parasitics leave hold at FF at -23.7 ps (TNS -1.1 ns) and setup at SS at
   -56.4 ps in func120 (run r09). No ECO stage on the routed database exists yet.
 - The mode-switch pulse-width check has not been repeated in a netlist simulation with the
-  layout's delays.
+  layout's delays; the gate-level switch run passes without delays on the synthesized netlist
+  and on run r09's global-routed netlist.
+- Detailed routing of this placement takes over 90 minutes at twelve threads and had not
+  finished in run r09, so no GDS, views or complete sign-off exist yet.
 
 ## Tools
 
