@@ -22,19 +22,33 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
   set net [$pin getNet]
   set start $net
+  # Walk up the gate's buffers to the root, and take the net ahead of the topmost delay buffer. The
+  # gate's own driver may be a leaf buffer behind the delay chain (run r10: clkbuf_leaf_5 after
+  # sixteen delay buffers, which put a bank's clock pin 80 ps after its write-data registers and left
+  # 1,105 write-data inputs to hold repair), so the walk does not stop at the first other buffer.
+  set target $net
+  set chain 0
   while {1} {
     set driver [lsr_driver $net]
-    if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} break
-    set net [[$driver findITerm A] getNet]
-    incr skipped
+    if {$driver eq "NULL"} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[string match delaybuf_* [$driver getName]]} {
+      set target [$input getNet]
+      incr skipped [expr {$chain + 1}]
+      set chain 0
+    } else {
+      incr chain
+    }
+    set net [$input getNet]
   }
   incr moved
-  if {$net eq $start} continue
+  if {$target eq $start} continue
   $pin disconnect
-  $pin connect $net
+  $pin connect $target
 }
 if {$moved != 18} { error "macro_clocks: found $moved macro gates, expected 18" }
-puts "macro_clocks: 18 macro gates, $skipped delay buffers bypassed"
+puts "macro_clocks: 18 macro gates, $skipped buffers bypassed"
 
 # Delay buffers that now drive nothing go, from the leaves up.
 set removed 0
