@@ -1,11 +1,13 @@
-# Global routing capacity. Usage over the block is about a quarter of the tracks, and the overflow of
-# runs r03 to r05 sat in a few hot spots of the spine on the horizontal layers M4 and M6, so M4 to M7
-# keep 0.15 of their tracks back. M2 and M3 hold the pins' access wires and vias, and the detailed router
-# of run r09 found most of its first-iteration violations there (M2 end-of-line keep-out 9,156 and M2
-# and M3 together 23,000 of 31,439, guides with 0.25 kept back). They keep 0.45 and 0.35 back, which
-# moves a quarter of the M2 demand and an eighth of the M3 demand upward: a global route of run r09's
-# tree database ended with no overflow either way (26.6% of the resources against 24.3%).
-# Set here, not in the floorplan, so that the placer does not read it.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+# Global routing capacity (detailed routing keeps what is held back here). Set here, not in the
+# floorplan, so that the placer does not read it.
+# - M2 and M3 hold the pins' access wires and vias and keep the platform's 0.25 back. With 0.45 on M2
+#   and 0.35 on M3 (meant to ease the detailed router, which found most of run r09's first-iteration
+#   violations there), run r10's global route still had 255 gcells of horizontal overflow after twenty
+#   extra iterations; with 0.35 on M3 alone, run r11's had 520 after five (0.25: 394).
+# - That overflow lies at the banks' pin edges, where every bank pin is a horizontal M4 stub. M4 keeps
+#   only 0.05 back: the same database of run r11 then had 253 gcells over after five extra iterations,
+#   69 after ten.
+# - M5 to M7 keep 0.15 back (the spine's hot spots of runs r03 to r05 were on M6).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5-M7 0.15
