@@ -108,3 +108,33 @@ overflow is the global router's. A dash means the stage was not reached.
      - 23,994 after the first iteration
      - -
      - ``r09-route.rst``
+   * - r10
+     - 0009b9d
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - 255 gcells after 20 extra iterations
+     - -
+     - -
+     - ``r10-hold-chains.rst``
+   * - r11
+     - b316a2a
+     - global route (stopped)
+     - -108.3 (tree step, placement)
+     - -1.3
+     - -
+     - 107 after 20 (34 with 0.05 on M4)
+     - -
+     - -
+     - ``r11-macro-gates-and-pin-edges.rst``
+   * - r12
+     - scratch, row halo 6 um
+     - global placement (GPL-0305)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r12-pin-edge-halo.rst``

@@ -74,9 +74,24 @@ run stopped by hand (the extra iterations took two to four minutes each):
      - 253
      - 69
      - 67
-     - (see below)
+     - 34 (44 after 25)
 
-Nearly all of it is horizontal, one track over, at the left edges of the banks at x = 193 and
+The run with 0.05 on M4 went on to its thirtieth extra iteration (84 minutes of global routing)
+and ended with overflow in 153 track units (M5 73, M6 26, M7 29, M3 14, M4 8, M2 3), 28.8% of
+the resources and 2,099,935 um of wire; the flow's step then stopped on the incremental global
+route at its end (GRT-0116, global routing finished with congestion), which does not take
+``-allow_congestion``, so no database was written. Run r09's global route of run r08's placement
+had needed 1,724,843 um. Detailed placement of run r10 (the placement r11 uses) ended at a
+legalized HPWL of 1,519,275 um, run r08's at 1,374,889 um: the same configuration on a netlist
+that differs only by the AXI reset gating placed 10.5% longer.
+
+The congestion judge (``scripts/congestion_judge.tcl``, thirty extra iterations, the flow's layer
+settings, clock nets as they stand) on run r10's placed database, before the tree: no overflow,
+25.7% of the resources, 1,852,140 um of wire; on run r08's placed database (session before,
+0.25 on M2 and M3): no overflow, 1,648,127 um. From placement to the routed tree database the wire
+grew by 5% in run r09 (1.65 to 1.72 million um) and by 13% in run r11 (1.85 to 2.10 million um).
+
+Nearly all of the overflow after twenty iterations is horizontal, one track over, at the left edges of the banks at x = 193 and
 287 um (the pin edges that face a channel of registers), y 115 to 160 um. The setting with 0.05
 on M4 is now the flow's (``flow/grt_layers.tcl``). The overflow does not clear by iterating;
-the next change is to the placement beside the pin edges (run r12).
+the next change is to the placement: its length, and the registers beside the pin edges (run r12).

@@ -32,12 +32,13 @@ in `runs/`.
 | Setup after the clock tree, SS, func120 | 0 | -27.6 ps (TNS -0.15 ns), placement parasitics, after hold repair | r09 |
 | Setup after global routing, SS, func120 | 0 | -56.4 ps (TNS -0.48 ns), global-route parasitics | r09 |
 | Hold after global routing, FF / SS, func120 | 0 | -23.7 ps (TNS -1.1 ns) / +5.9 ps, global-route parasitics; 4,280 hold buffers from the repair after the tree | r09 |
-| Core skew, every sink with macros | 80 ps | 243.9 ps at SS, 189.7 ps at FF (macro pins earliest), placement parasitics | tree of r08, which r09 routes |
-| Insertion through the mux / to the cfg registers | 350 / 420 ps | 611.2 / 518.3 ps at SS, 423.9 / 314.6 ps at FF | tree of r08, which r09 routes |
+| Core skew, every sink with macros | 80 ps | 381.9 ps at SS, 273.2 ps at FF (macro pins earliest), placement parasitics; r08: 243.9 / 189.7 | tree of r11 |
+| Insertion through the mux / to the cfg registers | 350 / 420 ps | 786.0 / 556.4 ps at SS, 559.1 / 337.3 ps at FF; r08: 611.2 / 518.3 at SS | tree of r11 |
 | SLVT share of cells | 25% | 9.49% after the tree step | tree of r08, which r09 routes |
-| Global routing | no overflow | no overflow (24.3% of the resources) | r09 |
+| Global routing | no overflow | no overflow (24.3% of the resources) on run r08's placement; on run r10's placement after the tree step, overflow of 153 track units after thirty extra iterations (2.10 million um of wire against 1.72) | r09, r11 |
+| Hold repair after the tree | | 2,700 buffers (1,972 endpoints) once each macro gate is clocked ahead of every delay buffer; 6,486 before | r11, r10 |
 | Four-state simulation, control outputs after reset | none unknown | none unknown on the synthesized netlist | r03 |
-| Detailed routing, then setup and hold in every mode, IR drop, DRC, LVS, complete sign-off | see `signoff/lsr.limits.toml` | not reached: detailed routing had 4,990 violations after its second iteration (about 90 minutes at twelve threads) and had not finished | r09 |
+| Detailed routing, then setup and hold in every mode, IR drop, DRC, LVS, complete sign-off | see `signoff/lsr.limits.toml` | not reached: detailed routing of r09 had 4,990 violations after its second iteration (about 90 minutes at twelve threads) and had not finished; r10 and r11 stopped at global routing | r09 to r11 |
 
 The design is not signed off. What is not met stands in `signoff/pending`.
 
@@ -66,23 +67,34 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   takes pairs again, which the interface document leaves open), the jump-line limit in the
   register block (checked again in the scan timing, so the pins do not change), and an
   inverted overflow toggle at its synchronizer (cleared by every reset before it can act).
-- The clock trees do not meet the plan's insertion and skew targets (tree of run r08: core
-  insertion 611 ps and skew 244 ps at SS). The tree builder balances the registers fed straight
-  from the mux against the clock-gated branches with chains of delay buffers, which sets the
-  insertion. The macros' gates are clocked ahead of those chains so that the banks' write-data
-  hold can be met (4,658 failing inputs at FF before, 714 after); that puts the banks' clock pins
-  up to 240 ps ahead of the latest registers, far more than the 30 ps the specification allows,
-  and is most of the skew.
+- The clock trees do not meet the plan's insertion and skew targets (tree of run r11, placement
+  parasitics: core insertion 786 ps and skew 382 ps at SS). The tree builder balances the
+  registers fed straight from the mux against the clock-gated branches with chains of delay
+  buffers, which sets the insertion. The macros' gates are clocked ahead of those chains so that
+  the banks' write-data hold can be met (run r10, where one bank's gate had been left behind its
+  chain: 1,105 write-data inputs failing hold and 6,486 hold buffers; run r11: 2,700); that puts
+  the banks' clock pins about 380 ps ahead of the latest registers, far more than the 30 ps the
+  specification allows, and is most of the skew. Clocking the macro gates earlier also costs the
+  coefficient tables' gate enables setup (-108.3 ps at SS after the tree step, run r11).
 - The flow repairs hold in func120 only. A pass in shift constraints buffered the cfg registers'
   functional inputs, which shift mode does not use (run r08), so shift-mode hold is left to
   sign-off's judgement.
-- Global-route parasitics leave hold at FF at -23.7 ps (TNS -1.1 ns) and setup at SS at
-  -56.4 ps in func120 (run r09). No ECO stage on the routed database exists yet.
+- Global routing overflows by one track in a few dozen to a few hundred gcells at the banks' pin
+  edges that face a channel of registers (x = 193 and 287 um), and extra iterations clear it only
+  slowly (runs r10 and r11, records in `runs/`). A placement with a 6 um row halo beside the macros
+  (run r12) stopped in global placement (GPL-0305, divergence).
+- The ECO stage (`flow/eco.tcl`) has not run on this block's routed database. On a routed copy of
+  the kit's small example block its hold round's detailed route stopped on nets that it left
+  unconnected (DRT-0206), until the wires of the nets beside the new cells and along their runs of
+  abutting cells were removed as well; a last trial, with those and the nets of its first failure
+  removed, stopped on a maze-route failure (DRT-0255). The setup round (threshold-voltage swaps)
+  took setup at SS in func120 from -27.6 to +0.1 ps with 47 swaps on run r09's global-routed
+  database (placement parasitics, as a trial of the script).
 - The mode-switch pulse-width check has not been repeated in a netlist simulation with the
   layout's delays; the gate-level switch run passes without delays on the synthesized netlist
   and on run r09's global-routed netlist.
-- Detailed routing of this placement takes over 90 minutes at twelve threads and had not
-  finished in run r09, so no GDS, views or complete sign-off exist yet.
+- Detailed routing takes over 90 minutes at twelve threads for its first two iterations (run
+  r09); no run has finished it, so no GDS, views or complete sign-off exist yet.
 
 ## Tools
 
@@ -101,6 +113,13 @@ placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin 
 `scripts/check_floorplan.py` on the placed database and on its failing case, and `signoff run
 --early` on the placed database. What is not met stands in `signoff/pending`, so the verdicts
 are SIGNOFF OPEN or PARTIAL. The flow gate took about 25 minutes at 8 threads before placement became routability-driven (run r08: placement 15 minutes), and the whole test command about 32.
+
+The flow's stages reuse a kept build folder by content: `flow/reuse.py` records a hash of each
+stage's input files (chained through the stages before it) once the stage has run, and before
+synthesis it brings forward the dates of every stage whose inputs are unchanged, so that a fresh
+checkout, which dates every source anew, does not start from synthesis again. At the first stage
+whose inputs changed, that stage and the later ones decide by date as usual. `flow/Makefile` itself
+is not hashed: after a change to a stage's command there, remove `build/flow/stamps`.
 
 `make signoff` rebuilds the flow to GDS, runs the complete sign-off and then the project's own
 checks: the clock trees on the routed database with its SPEF (`scripts/check_clocks.py`: skew,
@@ -123,12 +142,24 @@ driving cell, netlist, SPEF, the SDC of the three modes and the pin order of eve
 - The tree step (`flow/cts_setup.tcl`, `flow/cts_repair.tcl`): clock wires estimated on M5,
   every clock gate SLVT (ICGx5 before a macro, ICGx2 elsewhere), the mux's and the divider's
   selects held beside the OR gate at the clock pins, the divider's flop clocked from the mux
-  output, the macros' gates clocked ahead of the tree's delay buffers (`flow/macro_clocks.tcl`),
-  the chains ordered by leaf clock net (`flow/scan_reorder.tcl`), then setup repair.
+  output, each macro's gate clocked from the net ahead of the topmost delay buffer above it
+  (`flow/macro_clocks.tcl`, which walks up through every buffer), the chains ordered by leaf
+  clock net (`flow/scan_reorder.tcl`), then setup repair.
 - Hold is repaired after the tree at the fast corner alone, in func120's constraints
   (`flow/hold_repair.tcl`).
-- Global routing keeps 0.25 of M2 and M3 for pin access and 0.15 of M4 to M7
-  (`flow/grt_layers.tcl`); detailed routing takes twelve threads, the other steps eight. `make clock-cases` shows each clock check failing on its bad
+- Global routing keeps 0.25 of M2 and M3 back, 0.05 of M4 (the banks' pin layer, where the
+  overflow of runs r10 and r11 lay) and 0.15 of M5 to M7 (`flow/grt_layers.tcl`); detailed
+  routing takes fourteen threads, the other steps eight.
+- A timing ECO on the routed database (`flow/eco.tcl`, `make flow-eco`), each round in a session
+  of its own with parasitics extracted from the wires: hold in func120 at the fast corner by
+  buffers (new cells legalized with every other cell held, the wires of the touched nets and of
+  the nets beside the new cells removed and routed again, fill placed again; where the router
+  stops on nets it left unconnected, those are removed too and the round runs again, three times
+  at most), then setup in func120 at the slow corner by threshold-voltage swaps alone, which
+  change no wire. A round without violations leaves the database unchanged; `ECO_HOLD=0` leaves
+  the hold round out. Not yet run on this block's routed database (see Known weaknesses).
+
+`make clock-cases` shows each clock check failing on its bad
 inputs in `tests/cases/`. The shift simulation fails (exit 1) when a chain description gives a
 wrong length (`tests/cases/scan_chains_wrong_length.tsv`, written for the chains of run r04).
 
