@@ -88,9 +88,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routing
 # the platform's layer adjustment of 0.25 is kept on M2 and M3 (pin access) and eased on M4 to M7
 export PRE_GLOBAL_ROUTE_TCL = $(LSR_ROOT)/flow/grt_layers.tcl
-# What overflow remains after the extra iterations goes on to detailed routing, which mends local
-# overflow, and stands in the run's record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# global and detailed routing settings that no earlier stage reads (their own file, so that a change
+# there leaves synthesis to the tree as they are)
+include $(LSR_ROOT)/flow/route.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -29,7 +29,7 @@ STAGES = [
     ("place", ["flow/scan_stitch.tcl", "flow/supplies.tcl"]),
     ("cts", ["flow/cts_setup.tcl", "flow/cts_repair.tcl", "flow/macro_clocks.tcl",
              "flow/scan_reorder.tcl", "flow/hold_repair.tcl", "constraints/func120.sdc"]),
-    ("grt", ["flow/grt_layers.tcl"]),
+    ("grt", ["flow/grt_layers.tcl", "flow/route.mk"]),
     ("route", []),
     ("eco", ["flow/eco.tcl"]),
     ("final", []),
