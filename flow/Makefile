@@ -61,8 +61,13 @@ flow-route: flow-grt
 # route stops on nets that it left unconnected (DRT-0206), their wires are removed too and the round
 # runs again, three times at most. The routed database is kept as 5_route_pre_eco.odb, and the ECO
 # writes 5_route.odb, from which the finishing steps start.
-# ECO_HOLD=0 leaves the hold round out (the setup round still runs); the run's record says so.
-ECO_HOLD ?= 1
+# ECO_HOLD=0 and ECO_SETUP=0 leave a round out; the run's record says so. Both are left out by
+# default until they run on this block: the hold round has run only on the kit's small example block,
+# and the setup round crashed on run r13's routed database (OpenROAD signal 11 in the first
+# threshold-voltage swap, in the global router's callback on dbInst::swapMaster). With both out,
+# 5_route.odb is the routed database as it stands.
+ECO_HOLD ?= 0
+ECO_SETUP ?= 0
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
 ECO = ECO_ROOT=$(LSR_ROOT) ECO_REPORT=$(ECO_REPORTS) \
       openroad -exit -no_init -threads 14 $(LSR_ROOT)/flow/eco.tcl
@@ -82,8 +87,9 @@ flow-eco: flow-route
 	    if [ $$attempt = 3 ] || ! grep -q 'DRT-0206' $(FLOW_WORK)/logs/asap7/lsr/base/5_4_eco_hold_$$attempt.log; then \
 	      echo "flow-eco: hold round failed (attempt $$attempt)"; exit 1; fi; \
 	  done; fi && \
-	  ECO_IN=$(FLOW_RESULTS)/5_route_eco_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
-	    ECO_CORNER=slow ECO_MODE=func120 ECO_KIND=setup $(ECO) > $(FLOW_WORK)/logs/asap7/lsr/base/5_5_eco_setup.log 2>&1 && \
+	  if [ "$(ECO_SETUP)" = 0 ]; then cp $(FLOW_RESULTS)/5_route_eco_hold.odb $(FLOW_RESULTS)/5_route.odb; \
+	  else ECO_IN=$(FLOW_RESULTS)/5_route_eco_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	    ECO_CORNER=slow ECO_MODE=func120 ECO_KIND=setup $(ECO) > $(FLOW_WORK)/logs/asap7/lsr/base/5_5_eco_setup.log 2>&1; fi && \
 	  touch $(FLOW_RESULTS)/5_route.eco; \
 	fi
 	$(REUSE) record eco
