@@ -88,7 +88,7 @@ switch $kind {
     set kept {}
     set dropped 0
     foreach line [split $text \n] {
-      if {[regexp {^\s*set_driving_cell\b.*\m(clk_a|clk_b|clk_link|scan_clk)\M} $line]} {
+      if {[regexp {^\s*set_driving_cell\y.*\m(clk_a|clk_b|clk_link|scan_clk)\M} $line]} {
         incr dropped
         continue
       }
