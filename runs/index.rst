@@ -138,3 +138,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - -
      - -
      - ``r12-pin-edge-halo.rst``
+   * - r13
+     - e29882f (r11's tree database)
+     - GDS, complete sign-off
+     - -137.7 (routed, OpenRCX)
+     - -3.4
+     - -61.3 (-116.6 at SS)
+     - 0 gcells
+     - 0 router violations; sign-off: 1 routing, 0 DRC
+     - 9,704 cells, 45,410 macros
+     - ``r13-first-route.rst``

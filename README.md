@@ -10,7 +10,7 @@ gives each output pixel an affine source point from a double-buffered per-band t
 1,014 MHz (120 Hz) or 760.5 MHz (90 Hz). It is a flat ASAP7 block of about 48,600 cells,
 closed at the SS corner (0.63 V, 100 C).
 
-![Placed layout: banks in blue, flip-flops in orange, other cells in green (run r08, routability-driven)](runs/r08-placed.png)
+![Routed layout: banks in blue, flip-flops in orange, clock cells in red, other cells in green (run r13)](runs/r13-final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst` and the review findings in `doc/design_review.rst`. Runs are recorded
@@ -32,13 +32,19 @@ in `runs/`.
 | Setup after the clock tree, SS, func120 | 0 | -27.6 ps (TNS -0.15 ns), placement parasitics, after hold repair | r09 |
 | Setup after global routing, SS, func120 | 0 | -56.4 ps (TNS -0.48 ns), global-route parasitics | r09 |
 | Hold after global routing, FF / SS, func120 | 0 | -23.7 ps (TNS -1.1 ns) / +5.9 ps, global-route parasitics; 4,280 hold buffers from the repair after the tree | r09 |
-| Core skew, every sink with macros | 80 ps | 381.9 ps at SS, 273.2 ps at FF (macro pins earliest), placement parasitics; r08: 243.9 / 189.7 | tree of r11 |
-| Insertion through the mux / to the cfg registers | 350 / 420 ps | 786.0 / 556.4 ps at SS, 559.1 / 337.3 ps at FF; r08: 611.2 / 518.3 at SS | tree of r11 |
-| SLVT share of cells | 25% | 9.49% after the tree step | tree of r08, which r09 routes |
-| Global routing | no overflow | no overflow (24.3% of the resources) on run r08's placement; on run r10's placement after the tree step, overflow of 153 track units after thirty extra iterations (2.10 million um of wire against 1.72) | r09, r11 |
+| Core skew, every sink with macros | 80 ps | 392.3 ps at SS, 282.6 ps at FF (macro pins earliest), final SPEF; r11 tree: 381.9 / 273.2 | r13 |
+| Insertion through the mux / to the cfg registers | 350 / 420 ps | 746.8 / 490.9 ps at SS, 535.3 / 301.5 ps at FF, final SPEF | r13 |
+| SLVT share of cells | 25% | 9.92% | r13 |
+| Global routing | no overflow | no overflow after sixteen extra iterations (the router took the non-default rule off one clock net after nine), 1,895,090 um; r11 with thirty: 153 track units over | r13 |
 | Hold repair after the tree | | 2,700 buffers (1,972 endpoints) once each macro gate is clocked ahead of every delay buffer; 6,486 before | r11, r10 |
-| Four-state simulation, control outputs after reset | none unknown | none unknown on the synthesized netlist | r03 |
-| Detailed routing, then setup and hold in every mode, IR drop, DRC, LVS, complete sign-off | see `signoff/lsr.limits.toml` | not reached: detailed routing of r09 had 4,990 violations after its second iteration (about 90 minutes at twelve threads) and had not finished; r10 and r11 stopped at global routing | r09 to r11 |
+| Four-state simulation, control outputs after reset | none unknown | none unknown on the final netlist | r13 |
+| Detailed routing | no violation | 0 after eight iterations (1 h 46 min at fourteen threads); sign-off's routing check: one M4 corner-spacing violation at a bank pin | r13 |
+| Setup, routed, SS, func120 / func90 | 0 | -137.7 ps (101 endpoints, TNS -3.41 ns) / +134.2 ps, no timing ECO | r13 |
+| Hold, routed, func120 SS / TT / FF | 0 | -116.6 / -42.0 / -61.3 ps (849 / 357 / 334 endpoints); shift at SS -792.0 ps | r13 |
+| Clock slew, routed | 60 ps | 147.6 ps at TT (741 clock pins over) | r13 |
+| Scan shift through every chain | all 16 shift | all 16, final database, 777 cycles | r13 |
+| DRC, LVS, IR drop, power | see `signoff/lsr.limits.toml` | pass: no DRC violation in the 215 windows judged (94,594 markers in 17 rules that stock blocks break too are not judged), LVS by metal tracing (the kit has no device deck), IR drop 1.82% (12.8 mV), 96.1 mW of which 82.0 mW macros | r13 |
+| Complete sign-off | SIGNOFF PASS | not signed off: routing, slack, clocks and electrical stay open (`signoff/pending`) | r13 |
 
 The design is not signed off. What is not met stands in `signoff/pending`.
 
@@ -67,8 +73,10 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   takes pairs again, which the interface document leaves open), the jump-line limit in the
   register block (checked again in the scan timing, so the pins do not change), and an
   inverted overflow toggle at its synchronizer (cleared by every reset before it can act).
-- The clock trees do not meet the plan's insertion and skew targets (tree of run r11, placement
-  parasitics: core insertion 786 ps and skew 382 ps at SS). The tree builder balances the
+- The clock trees do not meet the plan's insertion and skew targets (run r13, final SPEF: core
+  insertion 747 ps and skew 392 ps at SS; cfg insertion 491 ps at SS). At SS the registers' clock
+  arrivals spread from about 600 to 800 ps, the banks' at 350 to 450 ps (probe on r13's
+  global-routed database). The tree builder balances the
   registers fed straight from the mux against the clock-gated branches with chains of delay
   buffers, which sets the insertion. The macros' gates are clocked ahead of those chains so that
   the banks' write-data hold can be met (run r10, where one bank's gate had been left behind its
@@ -76,14 +84,23 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   the banks' clock pins about 380 ps ahead of the latest registers, far more than the 30 ps the
   specification allows, and is most of the skew. Clocking the macro gates earlier also costs the
   coefficient tables' gate enables setup (-108.3 ps at SS after the tree step, run r11).
-- The flow repairs hold in func120 only. A pass in shift constraints buffered the cfg registers'
-  functional inputs, which shift mode does not use (run r08), so shift-mode hold is left to
-  sign-off's judgement.
-- Global routing overflows by one track in a few dozen to a few hundred gcells at the banks' pin
-  edges that face a channel of registers (x = 193 and 287 um), and extra iterations clear it only
-  slowly (runs r10 and r11, records in `runs/`). A placement with a 6 um row halo beside the macros
-  (run r12) stopped in global placement (GPL-0305, divergence).
-- The ECO stage (`flow/eco.tcl`) has not run on this block's routed database. On a routed copy of
+- The flow repairs hold in func120 only, and at the fast corner only. A pass in shift constraints
+  buffered the cfg registers' functional inputs, which shift mode does not use (run r08). In run
+  r13 hold misses in every mode: at SS by 116.6 ps (849 endpoints, bank read data launched about
+  390 ps before the race guard's registers are clocked; the macros' single timing view does not
+  slow at SS while the skew grows), at FF by 61.3 ps (bank write data), in shift by 792.0 ps at SS.
+- Nothing repairs slew and capacitance after the tree step: run r13 breaks the slew limit at 146
+  pins at SS (worst the scan-out gates, 1.62 ns) and capacitance at 9, and the clock slew limit
+  (60 ps) at 741 clock pins (147.6 ps, link FIFO registers at TT).
+- Global routing of r10's placement cleared only once the router took the non-default rule off a
+  clock net (run r13, after nine of ten extra iterations, then seven more); that placement is 10.5%
+  longer in HPWL than r08's with the same settings, and the banks' pin edges facing the register
+  channels (x = 193 and 287 um) stay the crowded spot. A placement with a 6 um row halo beside the
+  macros (run r12) stopped in global placement (GPL-0305, divergence).
+- The ECO stage (`flow/eco.tcl`) is left out by default (`ECO_HOLD=0`, `ECO_SETUP=0`). Its setup
+  round crashed on run r13's routed database (OpenROAD signal 11 in the first threshold-voltage
+  swap, in the global router's callback on `dbInst::swapMaster`); its hold round has not run on
+  this block. On a routed copy of
   the kit's small example block its hold round's detailed route stopped on nets that it left
   unconnected (DRT-0206), until the wires of the nets beside the new cells and along their runs of
   abutting cells were removed as well; a last trial, with those and the nets of its first failure
@@ -91,10 +108,14 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   took setup at SS in func120 from -27.6 to +0.1 ps with 47 swaps on run r09's global-routed
   database (placement parasitics, as a trial of the script).
 - The mode-switch pulse-width check has not been repeated in a netlist simulation with the
-  layout's delays; the gate-level switch run passes without delays on the synthesized netlist
-  and on run r09's global-routed netlist.
-- Detailed routing takes over 90 minutes at twelve threads for its first two iterations (run
-  r09); no run has finished it, so no GDS, views or complete sign-off exist yet.
+  layout's delays: the views now exist (run r13), but no delay-annotated netlist simulation is
+  written yet. Sign-off's gate-level runs, the switch run among them, pass without delays on the
+  synthesized netlist and on run r13's final netlist.
+- Detailed routing stops after eight iterations (`flow/route.mk`); run r13 needed all eight
+  (1 h 46 min) and ended clean, but sign-off still finds one M4 corner-spacing violation at a bank
+  pin. Antenna repair after detailed routing is left out (the kit has no antenna rules, as
+  sign-off notes).
+- The Liberty views are written for func120 only, at SS and FF.
 
 ## Tools
 
@@ -148,16 +169,19 @@ driving cell, netlist, SPEF, the SDC of the three modes and the pin order of eve
 - Hold is repaired after the tree at the fast corner alone, in func120's constraints
   (`flow/hold_repair.tcl`).
 - Global routing keeps 0.25 of M2 and M3 back, 0.05 of M4 (the banks' pin layer, where the
-  overflow of runs r10 and r11 lay) and 0.15 of M5 to M7 (`flow/grt_layers.tcl`); detailed
-  routing takes fourteen threads, the other steps eight.
+  overflow of runs r10 and r11 lay) and 0.15 of M5 to M7 (`flow/grt_layers.tcl`), with ten extra
+  iterations; the step's closing incremental routes take `-allow_congestion` as its first route
+  does. Detailed routing stops after eight iterations with no antenna rounds after it
+  (`flow/route.mk`, an input of global routing alone in the reuse record). Global and detailed
+  routing take fourteen threads, the other steps eight.
 - A timing ECO on the routed database (`flow/eco.tcl`, `make flow-eco`), each round in a session
   of its own with parasitics extracted from the wires: hold in func120 at the fast corner by
   buffers (new cells legalized with every other cell held, the wires of the touched nets and of
   the nets beside the new cells removed and routed again, fill placed again; where the router
   stops on nets it left unconnected, those are removed too and the round runs again, three times
   at most), then setup in func120 at the slow corner by threshold-voltage swaps alone, which
-  change no wire. A round without violations leaves the database unchanged; `ECO_HOLD=0` leaves
-  the hold round out. Not yet run on this block's routed database (see Known weaknesses).
+  change no wire. A round without violations leaves the database unchanged; `ECO_HOLD` and
+  `ECO_SETUP` (both 0 by default) select the rounds (see Known weaknesses).
 
 `make clock-cases` shows each clock check failing on its bad
 inputs in `tests/cases/`. The shift simulation fails (exit 1) when a chain description gives a
