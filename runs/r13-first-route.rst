@@ -154,8 +154,8 @@ latest: ``packer.pair[23]`` (746.8 ps). Utilization over the core: 54.61% with m
 - Hand-off views (``make views``): GDS, LEF abstract, Liberty for func120 at SS and at FF (a
   session each, from the mode's SDC without the clock ports' driving cell), netlist, SPEF, the
   three modes' SDC and the pin order. The first attempt stopped: the script's pattern for the
-  clock ports' ``set_driving_cell`` used ``\\b``, which Tcl reads as a backspace, so it found no
-  line and failed as written; with ``\\y`` it found the line and wrote every view.
+  clock ports' ``set_driving_cell`` used ``\b``, which Tcl reads as a backspace, so it found no
+  line and failed as written; with ``\y`` it found the line and wrote every view.
 - Layout picture: ``r13-final.png`` (banks blue, flip-flops orange, clock cells red, other cells
   green).
 
