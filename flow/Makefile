@@ -34,15 +34,18 @@ flow-place: flow-floorplan
 	$(ORFS) place
 	$(REUSE) record place
 
-# hold after the tree: the fast corner alone, in sign-off's func120 constraints
-HOLD_REPAIR = HOLD_ODB=$(FLOW_RESULTS)/4_cts.odb HOLD_ROOT=$(LSR_ROOT) HOLD_CORNER=fast \
+# hold after the tree in sign-off's func120 constraints, the fast corner and then the slow one, a
+# session each. The macros have one timing view, so their paths to registers can miss hold at SS alone
+# (run r13: 849 endpoints at SS after routing).
+HOLD_REPAIR = HOLD_ODB=$(FLOW_RESULTS)/4_cts.odb HOLD_ROOT=$(LSR_ROOT) \
               openroad -exit -no_init -threads 8 $(LSR_ROOT)/flow/hold_repair.tcl
 
 flow-cts: flow-place
 	$(ORFS) cts
 	@if [ ! -f $(FLOW_RESULTS)/4_cts.hold -o $(FLOW_RESULTS)/4_cts.hold -ot $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 	  cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb && \
-	  HOLD_MODE=func120 $(HOLD_REPAIR) && touch $(FLOW_RESULTS)/4_cts.hold; \
+	  HOLD_MODE=func120 HOLD_CORNER=fast $(HOLD_REPAIR) && \
+	  HOLD_MODE=func120 HOLD_CORNER=slow $(HOLD_REPAIR) && touch $(FLOW_RESULTS)/4_cts.hold; \
 	fi
 	$(REUSE) record cts
 

@@ -3,8 +3,8 @@
 # latency up to its divider at the fast one too, and its constraints leave test_mode free, which also
 # times capture paths on scan_clk. Repaired there, 2,767 failing endpoints took 13,320 buffers and
 # stopped the step (RSZ-0060, run r06). Here one corner alone is loaded, and hold is repaired against
-# one of sign-off's modes. The flow runs func120 at the fast corner only: it times the scan inputs on
-# the shared trees as well. A second pass in shift constraints (run r08) put 2,232 buffers on the
+# one of sign-off's modes. The flow runs func120 at the fast corner and then at the slow one: func120
+# times the scan inputs on the shared trees as well. A second pass in shift constraints (run r08) put 2,232 buffers on the
 # functional inputs of the cfg registers, which shift mode does not use, in chains of up to 80 that
 # cost func120 2.2 ns of setup at SS.
 # usage: openroad -exit -no_init -threads 8 flow/hold_repair.tcl
