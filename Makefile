@@ -64,6 +64,17 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.tsv \
 	  --out build/checks/scan_shift
 
+# clock mux phases in a simulation with the layout's delays
+mode-switch-sdf:
+	$(PYTHON) scripts/mode_switch_sdf_sim.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --netlist $(RESULTS)/6_final.v --out build/checks/mode_switch_sdf
+
+# The open gate must end in a finding (status 1), never in a check that could not run (status 2).
+mode-switch-sdf-case:
+	$(PYTHON) scripts/mode_switch_sdf_sim.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --netlist $(RESULTS)/6_final.v --corner slow --case tests/cases/mode_switch_open_gate.sed \
+	  --out build/checks/mode_switch_sdf_case; test $$? -eq 1
+
 layout-image:
 	openroad -python -exit -no_init scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $(CURDIR)/build/checks/final.png
 
@@ -89,4 +100,4 @@ views: flow-final
 # complete sign-off, hours; the own checks run after it whatever its verdict
 signoff: flow-final
 	-$(SIGNOFF) --out build/signoff/lsr
-	$(MAKE) -k final-clock-check four-state scan-shift views
+	$(MAKE) -k final-clock-check four-state scan-shift mode-switch-sdf views

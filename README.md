@@ -107,10 +107,11 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   removed, stopped on a maze-route failure (DRT-0255). The setup round (threshold-voltage swaps)
   took setup at SS in func120 from -27.6 to +0.1 ps with 47 swaps on run r09's global-routed
   database (placement parasitics, as a trial of the script).
-- The mode-switch pulse-width check has not been repeated in a netlist simulation with the
-  layout's delays: the views now exist (run r13), but no delay-annotated netlist simulation is
-  written yet. Sign-off's gate-level runs, the switch run among them, pass without delays on the
-  synthesized netlist and on run r13's final netlist.
+- The mode-switch simulation with the layout's delays (`make mode-switch-sdf`) covers the mux's
+  cone only, with one set of delays a run (late at SS, early at FF) and without timing checks, so
+  no synchronizer goes metastable in it. Icarus ignores the SDF's conditional delays; 27 arcs keep
+  Liberty's unconditional delay. Its SDF session enables the blocked source gate's arc again,
+  which func120 leaves out, so that both sources carry their delays.
 - Detailed routing stops after eight iterations (`flow/route.mk`); run r13 needed all eight
   (1 h 46 min) and ended clean, but sign-off still finds one M4 corner-spacing violation at a bank
   pin. Antenna repair after detailed routing is left out (the kit has no antenna rules, as
@@ -146,10 +147,26 @@ is not hashed: after a change to a stage's command there, remove `build/flow/sta
 checks: the clock trees on the routed database with its SPEF (`scripts/check_clocks.py`: skew,
 insertion through the mux and to the cfg registers, SLVT share, utilization; `make clock-check`
 runs it on the tree step's database), a four-state simulation of the final netlist
-(`scripts/four_state_sim.py`), a shift through every scan chain (`scripts/scan_shift_sim.py`)
-and the hand-off views (`make views`, into `build/views/`: GDS, LEF abstract, Liberty for func120
-at each corner, each written in a session of its own from an SDC without the clock ports'
+(`scripts/four_state_sim.py`), a shift through every scan chain (`scripts/scan_shift_sim.py`),
+the mode-switch simulation with the layout's delays (below) and the hand-off views (`make views`,
+into `build/views/`: GDS, LEF abstract, Liberty for func120 at each corner, each written in a session of its own from an SDC without the clock ports'
 driving cell, netlist, SPEF, the SDC of the three modes and the pin order of every edge).
+
+`make mode-switch-sdf` repeats the pulse-width check of the clock mux (interface document, Clock
+select) on the final netlist with the layout's delays. For each of SS and FF an OpenROAD session
+writes an SDF in func120's constraints, with the arc of the blocked source gate enabled again so
+that both sources carry their delays, and `scripts/mode_switch_sdf_sim.py` simulates the cone of
+the mux output and `cfg_clk_out` (211 of 63,612 cells on run r13) in Icarus with the kit's cell
+models, on the late delays at SS and the early ones at FF. Both clocks run through a power-on
+reset, and then `clk_sel` switches both ways, 24 times with the toggle stepped by 173 ps and in
+pulses and bursts too short for the synchronizers. Every output edge must arrive exactly at one
+source's SDF latency, the mux must settle on the selected source each time, and no phase at the
+select or at the gates and the OR ahead of it may be narrower than half a `clk_a` period less
+the largest rise-to-fall difference of the source paths (484.5 ps at SS, 487.6 ps at FF). On run
+r13 the narrowest phases at the mux output are 488.9 ps high and 497.1 ps low at SS (490.8 and
+495.2 ps at FF), with 36 switches each way, and `make mode-switch-sdf-case` shows the check
+failing when the enable of the `clk_a` gate is tied high (a 20.4 ps phase at the OR). Icarus
+applies no timing checks, so no synchronizer goes metastable in this simulation.
 
 ## Flow
 
