@@ -64,13 +64,13 @@ flow-route: flow-grt
 # route stops on nets that it left unconnected (DRT-0206), their wires are removed too and the round
 # runs again, three times at most. The routed database is kept as 5_route_pre_eco.odb, and the ECO
 # writes 5_route.odb, from which the finishing steps start.
-# ECO_HOLD=0 and ECO_SETUP=0 leave a round out; the run's record says so. Both are left out by
-# default until they run on this block: the hold round has run only on the kit's small example block,
-# and the setup round crashed on run r13's routed database (OpenROAD signal 11 in the first
-# threshold-voltage swap, in the global router's callback on dbInst::swapMaster). With both out,
-# 5_route.odb is the routed database as it stands.
+# ECO_HOLD=0 and ECO_SETUP=0 leave a round out; the run's record says so. The hold round is left out
+# by default: it has run only on the kit's small example block. The setup round makes its own
+# threshold-voltage swaps (repair_timing's swap crashed on run r13's routed database, signal 11 in
+# the global router's callback on dbInst::swapMaster); on that database it took setup at SS from
+# -137.7 to -100.5 ps (TNS -3.41 to -0.20 ns) with 574 swaps.
 ECO_HOLD ?= 0
-ECO_SETUP ?= 0
+ECO_SETUP ?= 1
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
 ECO = ECO_ROOT=$(LSR_ROOT) ECO_REPORT=$(ECO_REPORTS) \
       openroad -exit -no_init -threads 14 $(LSR_ROOT)/flow/eco.tcl

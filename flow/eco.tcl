@@ -60,25 +60,51 @@ if {[sta::worst_slack_cmd $kind] >= 0} {
 }
 
 # Setup: threshold-voltage swaps alone. The flavors of a cell share their outline and pins, so the
-# wires and the extracted parasitics stay as they are; only the GDS is streamed again.
+# wires and the extracted parasitics stay as they are; only the GDS is streamed again. The swaps are
+# made here rather than by repair_timing, whose swap crashed in the global router's callback on
+# run r13's routed database (signal 11 in dbInst::swapMaster). Each round takes every cell of every
+# failing path to its SLVT flavor, up to ECO_SLVT_SHARE percent of the cells in SLVT (default 20).
 if {$::env(ECO_KIND) eq "setup"} {
-  set masters_before [dict create]
-  foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-  repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down -max_iterations 400 -verbose
-  set swapped 0
+  set share_limit [expr {[info exists ::env(ECO_SLVT_SHARE)] ? $::env(ECO_SLVT_SHARE) : 20.0}]
+  set db [ord::get_db]
+  set cells 0
+  set slvt 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} { error "eco: setup round added $name" }
-    set old [dict get $masters_before $name]
-    set new [[$inst getMaster] getName]
-    if {$old ne $new} {
-      if {[regsub {_ASAP7_75t_(R|L|SL)$} $old ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $new ""]} {
-        error "eco: setup round changed $name from $old to $new, not a flavor of it"
-      }
-      incr swapped
-    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master - vt]} { continue }
+    if {[[$inst getMaster] isFiller] || [string match TAPCELL* $master]} { continue }
+    incr cells
+    if {$vt eq "SL"} { incr slvt }
   }
-  puts "eco: $swapped cells swapped to another threshold voltage"
+  set swapped 0
+  for {set round 1} {$round <= 12} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} { break }
+    set round_swaps 0
+    set full 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { continue }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master - base]} { continue }
+        set target [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$target eq "NULL"} { continue }
+        if {100.0 * ($slvt + 1) / $cells > $share_limit} { set full 1; break }
+        $inst swapMaster $target
+        incr slvt
+        incr round_swaps
+      }
+      if {$full} { break }
+    }
+    incr swapped $round_swaps
+    puts [format "eco: round %d, %d failing endpoints, %d cells swapped, setup %s ps" $round [llength $ends] \
+      $round_swaps [sta::format_time [sta::worst_slack_cmd max] 1]]
+    if {$round_swaps == 0 || $full} { break }
+  }
+  puts [format "eco: %d cells swapped to SLVT, SLVT share %.2f%% of %d cells" $swapped [expr {100.0 * $slvt / $cells}] $cells]
   eco_slack after
   write_db $::env(ECO_OUT)
   puts "eco: written $::env(ECO_OUT)"

@@ -97,10 +97,12 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   longer in HPWL than r08's with the same settings, and the banks' pin edges facing the register
   channels (x = 193 and 287 um) stay the crowded spot. A placement with a 6 um row halo beside the
   macros (run r12) stopped in global placement (GPL-0305, divergence).
-- The ECO stage (`flow/eco.tcl`) is left out by default (`ECO_HOLD=0`, `ECO_SETUP=0`). Its setup
-  round crashed on run r13's routed database (OpenROAD signal 11 in the first threshold-voltage
-  swap, in the global router's callback on `dbInst::swapMaster`); its hold round has not run on
-  this block. On a routed copy of
+- The ECO stage's hold round (`flow/eco.tcl`) is left out by default (`ECO_HOLD=0`): it has not
+  run on this block. Its setup round swaps cells itself, since repair_timing's swap crashed on run
+  r13's routed database (OpenROAD signal 11 in the global router's callback on
+  `dbInst::swapMaster`); on that database the round took setup at SS from -137.7 to -100.5 ps
+  (TNS -3.41 to -0.20 ns) with 574 swaps, and the six endpoints left lie on paths whose cells are
+  all SLVT already. On a routed copy of
   the kit's small example block its hold round's detailed route stopped on nets that it left
   unconnected (DRT-0206), until the wires of the nets beside the new cells and along their runs of
   abutting cells were removed as well; a last trial, with those and the nets of its first failure
@@ -197,8 +199,9 @@ applies no timing checks, so no synchronizer goes metastable in this simulation.
   the nets beside the new cells removed and routed again, fill placed again; where the router
   stops on nets it left unconnected, those are removed too and the round runs again, three times
   at most), then setup in func120 at the slow corner by threshold-voltage swaps alone, which
-  change no wire. A round without violations leaves the database unchanged; `ECO_HOLD` and
-  `ECO_SETUP` (both 0 by default) select the rounds (see Known weaknesses).
+  change no wire (every cell of every failing path to SLVT, in rounds, up to 20% of the cells in
+  SLVT). A round without violations leaves the database unchanged; `ECO_HOLD` (0 by default)
+  and `ECO_SETUP` (1) select the rounds (see Known weaknesses).
 
 `make clock-cases` shows each clock check failing on its bad
 inputs in `tests/cases/`. The shift simulation fails (exit 1) when a chain description gives a
