@@ -101,8 +101,8 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   run on this block. Its setup round swaps cells itself, since repair_timing's swap crashed on run
   r13's routed database (OpenROAD signal 11 in the global router's callback on
   `dbInst::swapMaster`); on that database the round took setup at SS from -137.7 to -100.5 ps
-  (TNS -3.41 to -0.20 ns) with 574 swaps, and the six endpoints left lie on paths whose cells are
-  all SLVT already. On a routed copy of
+  (TNS -3.41 to -0.20 ns) with 574 swaps, and six endpoints are left whose paths have no cell
+  left to swap. On a routed copy of
   the kit's small example block its hold round's detailed route stopped on nets that it left
   unconnected (DRT-0206), until the wires of the nets beside the new cells and along their runs of
   abutting cells were removed as well; a last trial, with those and the nets of its first failure
