@@ -25,3 +25,17 @@ if {[info commands ::lsr_stock_global_route] eq ""} {
     uplevel 1 [list ::lsr_stock_global_route {*}$args]
   }
 }
+
+# An incremental route that ends congested leaves the router without routes, and the step's closing
+# estimate of global-route parasitics then stops it (EST-0005, run r14 with 151 track units over).
+# The estimate falls back to placement parasitics there, which only the step's own reports read.
+if {[info commands ::lsr_stock_estimate_parasitics] eq ""} {
+  rename ::estimate_parasitics ::lsr_stock_estimate_parasitics
+  proc ::estimate_parasitics {args} {
+    if {[catch {uplevel 1 [list ::lsr_stock_estimate_parasitics {*}$args]} message]} {
+      if {"-global_routing" ni $args || ![string match *EST-0005* $message]} { error $message }
+      puts "grt_layers: estimate_parasitics $args stopped ($message); placement parasitics instead"
+      uplevel 1 [list ::lsr_stock_estimate_parasitics -placement]
+    }
+  }
+}

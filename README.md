@@ -179,18 +179,20 @@ applies no timing checks, so no synchronizer goes metastable in this simulation.
 - Scan flops are swapped in after the floorplan and stitched into 16 chains by domain after the
   first placement (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`).
 - Placement is timing- and routability-driven at a density of 0.60.
-- The tree step (`flow/cts_setup.tcl`, `flow/cts_repair.tcl`): clock wires estimated on M5,
+- The tree step (`flow/cts_setup.tcl`, `flow/cts_repair.tcl`): the tree builder without its
+  latency balancing (`-no_insertion_delay`), clock wires estimated on M5,
   every clock gate SLVT (ICGx5 before a macro, ICGx2 elsewhere), the mux's and the divider's
   selects held beside the OR gate at the clock pins, the divider's flop clocked from the mux
   output, each macro's gate clocked from the net ahead of the topmost delay buffer above it
   (`flow/macro_clocks.tcl`, which walks up through every buffer), the chains ordered by leaf
   clock net (`flow/scan_reorder.tcl`), then setup repair.
-- Hold is repaired after the tree at the fast corner alone, in func120's constraints
-  (`flow/hold_repair.tcl`).
+- Hold is repaired after the tree in func120's constraints, at the fast corner and then at the
+  slow one, a session each (`flow/hold_repair.tcl`).
 - Global routing keeps 0.25 of M2 and M3 back, 0.05 of M4 (the banks' pin layer, where the
-  overflow of runs r10 and r11 lay) and 0.15 of M5 to M7 (`flow/grt_layers.tcl`), with ten extra
-  iterations; the step's closing incremental routes take `-allow_congestion` as its first route
-  does. Detailed routing stops after eight iterations with no antenna rounds after it
+  overflow of runs r10 and r11 lay) and 0.15 of M5 to M7 (`flow/grt_layers.tcl`), with 25 extra
+  iterations at most; the step's closing incremental routes take `-allow_congestion` as its
+  first route does, and where they end congested the step's closing estimate takes placement
+  parasitics. Detailed routing stops after eight iterations with no antenna rounds after it
   (`flow/route.mk`, an input of global routing alone in the reuse record). Global and detailed
   routing take fourteen threads, the other steps eight.
 - A timing ECO on the routed database (`flow/eco.tcl`, `make flow-eco`), each round in a session
