@@ -148,3 +148,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: 1 routing, 0 DRC
      - 9,704 cells, 45,410 macros
      - ``r13-first-route.rst``
+   * - r14
+     - 8b86738 (r10's placement, tree without latency balancing)
+     - detailed routing started
+     - -82.1 (after the tree)
+     - -0.57
+     - -83.9 (stage timer; the repair's own +10.0)
+     - 148 after 25
+     - -
+     - -
+     - ``r14-tree-without-balancing.rst``

@@ -1,0 +1,110 @@
+r14: clock tree without latency balancing
+==========================================
+
+Run r14 builds the clock tree again on run r10's placement with the tree builder's latency
+balancing off (``-no_insertion_delay`` in ``CTS_ARGS``, ``flow/config.mk``), repairs hold after the
+tree at FF and then at SS, and takes the result through routing, the timing ECO's setup round, the
+finishing steps and the complete sign-off.
+
+Cause
+-----
+
+In run r13's tree the builder balanced the ungated register tree and every gated subtree against
+the slowest gated branch. It inserted 231 delay buffers for clk_a (``CTS-0036``), 15 of them
+in a chain ahead of the ungated registers' tree and up to 17 on each gated branch. A setup path of
+sign-off's r13 report shows the launch clock passing ``delaybuf_170_clk_a`` to
+``delaybuf_184_clk_a`` (15 BUFx12f of about 15 ps each) before ``clkbuf_regs_1_clk_a``. The
+padding set the registers' insertion at 650 to 750 ps at SS, and it did not balance them: the own
+clock check on r11's tree database still read 382 ps of skew.
+
+In this OpenROAD the tree builder's ``-delay_buffer_derate`` is read by no code (a trial with it at
+0 inserted the same 231 buffers). ``-no_insertion_delay`` turns the balancing off.
+
+Tree step
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func120, placement parasitics, clock wires on M5)
+     - r11 tree (used by r13)
+     - r14
+   * - Delay buffers
+     - 231 (clk_a), 263 in all
+     - 0
+   * - Core insertion, SS / FF
+     - 786.0 / 559.1 ps
+     - 653.6 / 453.8 ps
+   * - Core skew (late), SS / FF
+     - 381.9 / 273.2 ps
+     - 281.0 / 214.6 ps
+   * - cfg insertion, SS / FF
+     - 556.4 / 337.3 ps
+     - 590.3 / 364.0 ps
+   * - Hold buffers after the tree, FF then SS
+     - 2,700 (FF only)
+     - 6,189 at FF (3,170 endpoints), 3 at SS (2 endpoints)
+   * - Stage timer at SS: setup WNS / TNS
+     - -108.3 ps / -1.29 ns
+     - -82.1 ps / -0.57 ns
+   * - Stage timer at SS: hold WNS / TNS
+     - -68.2 ps / -10.6 ns
+     - -68.5 ps / -0.94 ns
+
+The latest core sink is a chain register of column 1
+(``store[1].store_column.chain_register.port_register[0].word[152]``, 653.6 ps at SS). Its gated
+subtree has 256 sinks spread over about 130 um, and one BUFx8 of it drives 82 fF at 125 ps of slew.
+The earliest registers are the packer's ring slots (372.7 ps), so the skew left lies between gated
+subtrees, not in padding. The stage timer estimates the clock wires at the platform's resistance,
+not on M5 as the hold repair does, so its FF hold figures (-83.9 ps, TNS -57.7 ns) read worse than
+the repair's own (+10.0 ps).
+
+A trial with larger sink clusters (30 sinks, 80 um) gave 668.5 ps of insertion and 8,402 hold
+buffers and was not taken.
+
+Global routing
+--------------
+
+With ten extra iterations (the setting of run r13) the router ended at 151 track units over
+(M5 69, M7 29, M3 26, M6 19), 2,031,957 um, on the banks' pin edges facing column 2's channel
+(x = 290 um, ``store[2]`` banks 0 and 2 read data). The step then stopped in its closing estimate
+of global-route parasitics (``EST-0005``: after the closing incremental route ended congested the
+router held no routes) and wrote no database. The flow now gives the router 25 extra iterations
+and falls back to placement parasitics for that closing estimate (``flow/grt_layers.tcl``), which
+only the step's own reports read.
+
+With 25 extra iterations the overflow in the congestion reports fell slowly and then stopped
+falling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iterations
+     - Gcells over (report)
+     - Track units over (report)
+   * - 5
+     - 239
+     - 332
+   * - 10
+     - 56
+     - 113
+   * - 15
+     - 38
+     - 79
+   * - 20
+     - 44
+     - 78
+
+The router's final report reads 148 track units over (M5 64, M7 28, M3 24, M6 23), 28.65% of the
+resources, and 2,093,258 um of wire over 69,390 nets. Routing took 1 h 10 min (1 h 14 min for the step); later iterations took about five
+minutes each. Unlike run r13, the router took the non-default rule off no clock net (no
+``GRT-0273``). The overflow goes on to detailed routing, which has to mend it, against the
+practice of routing in detail only from a clean global route: one more global route with other
+settings did not fit in the session.
+
+Detailed routing
+----------------
+
+Started at fourteen threads on the global route above, eight iterations at most
+(``flow/route.mk``). Its result, the ECO, the finishing steps and the sign-off of this run are
+recorded below once they have run.

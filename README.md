@@ -32,11 +32,11 @@ in `runs/`.
 | Setup after the clock tree, SS, func120 | 0 | -27.6 ps (TNS -0.15 ns), placement parasitics, after hold repair | r09 |
 | Setup after global routing, SS, func120 | 0 | -56.4 ps (TNS -0.48 ns), global-route parasitics | r09 |
 | Hold after global routing, FF / SS, func120 | 0 | -23.7 ps (TNS -1.1 ns) / +5.9 ps, global-route parasitics; 4,280 hold buffers from the repair after the tree | r09 |
-| Core skew, every sink with macros | 80 ps | 392.3 ps at SS, 282.6 ps at FF (macro pins earliest), final SPEF; r11 tree: 381.9 / 273.2 | r13 |
-| Insertion through the mux / to the cfg registers | 350 / 420 ps | 746.8 / 490.9 ps at SS, 535.3 / 301.5 ps at FF, final SPEF | r13 |
+| Core skew, every sink with macros | 80 ps | 392.3 ps at SS, 282.6 ps at FF (macro pins earliest), final SPEF; tree without latency balancing, placement parasitics: 281.0 / 214.6 ps (r11's tree: 381.9 / 273.2) | r13, r14 |
+| Insertion through the mux / to the cfg registers | 350 / 420 ps | 746.8 / 490.9 ps at SS, 535.3 / 301.5 ps at FF, final SPEF; tree without latency balancing, placement parasitics: 653.6 / 590.3 ps at SS, 453.8 / 364.0 ps at FF | r13, r14 |
 | SLVT share of cells | 25% | 9.92% | r13 |
 | Global routing | no overflow | no overflow after sixteen extra iterations (the router took the non-default rule off one clock net after nine), 1,895,090 um; r11 with thirty: 153 track units over | r13 |
-| Hold repair after the tree | | 2,700 buffers (1,972 endpoints) once each macro gate is clocked ahead of every delay buffer; 6,486 before | r11, r10 |
+| Hold repair after the tree | | 2,700 buffers (1,972 endpoints) once each macro gate is clocked ahead of every delay buffer; 6,486 before; without latency balancing 6,189 at FF and 3 at SS | r11, r10, r14 |
 | Four-state simulation, control outputs after reset | none unknown | none unknown on the final netlist | r13 |
 | Detailed routing | no violation | 0 after eight iterations (1 h 46 min at fourteen threads); sign-off's routing check: one M4 corner-spacing violation at a bank pin | r13 |
 | Setup, routed, SS, func120 / func90 | 0 | -137.7 ps (101 endpoints, TNS -3.41 ns) / +134.2 ps, no timing ECO | r13 |
@@ -73,19 +73,17 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   takes pairs again, which the interface document leaves open), the jump-line limit in the
   register block (checked again in the scan timing, so the pins do not change), and an
   inverted overflow toggle at its synchronizer (cleared by every reset before it can act).
-- The clock trees do not meet the plan's insertion and skew targets (run r13, final SPEF: core
-  insertion 747 ps and skew 392 ps at SS; cfg insertion 491 ps at SS). At SS the registers' clock
-  arrivals spread from about 600 to 800 ps, the banks' at 350 to 450 ps (probe on r13's
-  global-routed database). The tree builder balances the
-  registers fed straight from the mux against the clock-gated branches with chains of delay
-  buffers, which sets the insertion. The macros' gates are clocked ahead of those chains so that
-  the banks' write-data hold can be met (run r10, where one bank's gate had been left behind its
-  chain: 1,105 write-data inputs failing hold and 6,486 hold buffers; run r11: 2,700); that puts
-  the banks' clock pins about 380 ps ahead of the latest registers, far more than the 30 ps the
-  specification allows, and is most of the skew. Clocking the macro gates earlier also costs the
-  coefficient tables' gate enables setup (-108.3 ps at SS after the tree step, run r11).
-- The flow repairs hold in func120 only, and at the fast corner only. A pass in shift constraints
-  buffered the cfg registers' functional inputs, which shift mode does not use (run r08). In run
+- The clock trees do not meet the plan's insertion and skew targets. Run r13 (final SPEF) read
+  core insertion 747 ps and skew 392 ps at SS and cfg insertion 491 ps. Most of that insertion
+  was the tree builder's latency balancing, which padded the ungated register tree with 15 delay
+  buffers and each gated branch with up to 17. Run r14 builds the tree without it: on the tree
+  database (placement parasitics) the core insertion is 654 ps at SS (454 at FF) and the skew
+  281 ps (215 at FF), against 786 and 382 ps for r13's tree. The skew left lies between gated
+  subtrees (the packer's ring slots at 373 ps, column 1's chain registers at 654 ps, whose gated
+  subtree of 256 sinks spreads over about 130 um), and the cfg insertion is 590 ps at SS. With no
+  delay buffers left, `flow/macro_clocks.tcl` finds none to bypass above the macros' gates. Without the balancing the hold repair after the tree needs 6,192 buffers (2,700 in run r11).
+- The flow repairs hold in func120 only (after the tree at FF and then at SS). A pass in shift
+  constraints buffered the cfg registers' functional inputs, which shift mode does not use (run r08). In run
   r13 hold misses in every mode: at SS by 116.6 ps (849 endpoints, bank read data launched about
   390 ps before the race guard's registers are clocked; the macros' single timing view does not
   slow at SS while the skew grows), at FF by 61.3 ps (bank write data), in shift by 792.0 ps at SS.
