@@ -96,7 +96,9 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   channels (x = 193 and 287 um) stay the crowded spot. A placement with a 6 um row halo beside the
   macros (run r12) stopped in global placement (GPL-0305, divergence).
 - The ECO stage's hold round (`flow/eco.tcl`) is left out by default (`ECO_HOLD=0`): it has not
-  run on this block. Its setup round swaps cells itself, since repair_timing's swap crashed on run
+  run to its end on this block. On run r13's routed database it found 436 endpoints failing hold
+  at FF and met its estimate (+5.0 ps) with 16 buffers, but it removed the wires of 17,676 nets
+  for rerouting, and the trial was stopped in that detailed route to free the cores for run r14. Its setup round swaps cells itself, since repair_timing's swap crashed on run
   r13's routed database (OpenROAD signal 11 in the global router's callback on
   `dbInst::swapMaster`); on that database the round took setup at SS from -137.7 to -100.5 ps
   (TNS -3.41 to -0.20 ns) with 574 swaps, and six endpoints are left whose paths have no cell
