@@ -105,6 +105,52 @@ settings did not fit in the session.
 Detailed routing
 ----------------
 
-Started at fourteen threads on the global route above, eight iterations at most
-(``flow/route.mk``). Its result, the ECO, the finishing steps and the sign-off of this run are
-recorded below once they have run.
+Fourteen threads, eight iterations at most (``flow/route.mk``), on the global route above with its
+148 track units over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it (r14)
+     - Minutes (r14)
+     - Violations after it (r13)
+   * - 0
+     - 34,405
+     - 40.8
+     - 33,542
+   * - 1
+     - 5,514
+     - 55.0
+     - 5,060
+   * - 2
+     - 3,864
+     - 25.6
+     - 3,263
+   * - 3
+     - 180
+     - 11.7
+     - 143
+   * - 4
+     - 13
+     - 2.1
+     - 5
+   * - 5, 6 (guide tiles)
+     - 6, 6
+     - 0.2
+     - 1, 1
+   * - 7 (stubborn tiles)
+     - 0
+     - 2.1
+     - 0
+
+Routing took 2 h 18 min (2 h 22 min for the step), 34.5 GB at its peak, against 1 h 46 min for
+run r13. The global route's overflow did not keep the router from ending clean, but each of its
+first iterations took longer.
+
+Not run in this session
+-----------------------
+
+The timing ECO's setup round, the finishing steps and GDS were started after detailed routing; the
+complete sign-off, the own checks on the final database and the views of this run have not run.
+Run r13's sign-off results stand in ``signoff/pending`` until they do.

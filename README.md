@@ -35,10 +35,10 @@ in `runs/`.
 | Core skew, every sink with macros | 80 ps | 392.3 ps at SS, 282.6 ps at FF (macro pins earliest), final SPEF; tree without latency balancing, placement parasitics: 281.0 / 214.6 ps (r11's tree: 381.9 / 273.2) | r13, r14 |
 | Insertion through the mux / to the cfg registers | 350 / 420 ps | 746.8 / 490.9 ps at SS, 535.3 / 301.5 ps at FF, final SPEF; tree without latency balancing, placement parasitics: 653.6 / 590.3 ps at SS, 453.8 / 364.0 ps at FF | r13, r14 |
 | SLVT share of cells | 25% | 9.92% | r13 |
-| Global routing | no overflow | no overflow after sixteen extra iterations (the router took the non-default rule off one clock net after nine), 1,895,090 um; r11 with thirty: 153 track units over | r13 |
+| Global routing | no overflow | no overflow after sixteen extra iterations (the router took the non-default rule off one clock net after nine), 1,895,090 um; r11 with thirty: 153 track units over; r14 (tree without latency balancing, 6,192 hold buffers): 148 track units over after 25, at the banks' pin edges | r13, r14 |
 | Hold repair after the tree | | 2,700 buffers (1,972 endpoints) once each macro gate is clocked ahead of every delay buffer; 6,486 before; without latency balancing 6,189 at FF and 3 at SS | r11, r10, r14 |
 | Four-state simulation, control outputs after reset | none unknown | none unknown on the final netlist | r13 |
-| Detailed routing | no violation | 0 after eight iterations (1 h 46 min at fourteen threads); sign-off's routing check: one M4 corner-spacing violation at a bank pin | r13 |
+| Detailed routing | no violation | 0 after eight iterations (1 h 46 min at fourteen threads); sign-off's routing check: one M4 corner-spacing violation at a bank pin. r14 (148 track units over from global routing): 0 after eight iterations, 2 h 18 min | r13, r14 |
 | Setup, routed, SS, func120 / func90 | 0 | -137.7 ps (101 endpoints, TNS -3.41 ns) / +134.2 ps, no timing ECO | r13 |
 | Hold, routed, func120 SS / TT / FF | 0 | -116.6 / -42.0 / -61.3 ps (849 / 357 / 334 endpoints); shift at SS -792.0 ps | r13 |
 | Clock slew, routed | 60 ps | 147.6 ps at TT (741 clock pins over) | r13 |
