@@ -148,9 +148,27 @@ Routing took 2 h 18 min (2 h 22 min for the step), 34.5 GB at its peak, against 
 run r13. The global route's overflow did not keep the router from ending clean, but each of its
 first iterations took longer.
 
+Timing ECO
+----------
+
+The setup round (``flow/eco.tcl``, func120 at SS, parasitics extracted by OpenRCX) read the routed
+database at **setup -778.3 ps (TNS -82.70 ns) and hold -385.9 ps (TNS -16.32 ns)**, far worse than
+run r13's -137.7 and -116.6 ps. Twelve rounds of swaps (2,114 cells in the first, 139 after it,
+2,253 in all, SLVT share 13.12%) took setup to -658.2 ps (TNS -30.94 ns); 191 endpoints were left.
+
+A probe with the round's SPEF (``report_checks`` at SS) shows the cause in the wires, not in the
+tree's insertion. On the worst setup path (``store[0].store_column.select[8]`` to a chain register
+of column 1) the leaf buffer ``clkbuf_leaf_7_clk_core`` takes 215.0 ps, the inverter after the
+select register 271.6 ps and an OR3x1 599.5 ps, each far beyond its delay at placement. On a link
+FIFO to packer path the wire from ``place22418`` to ``packer.pair[39]`` alone takes 496.3 ps. The
+worst hold path is a link FIFO shift path (``link_fifo.entry[44].pair[24]`` to
+``entry[27].pair[55]/SI``). Which nets the router detoured (the global route left 148 track units
+over) or whether the extraction misreads them has not been found; that is the next step, ahead of
+any sign-off of this run.
+
 Not run in this session
 -----------------------
 
-The timing ECO's setup round, the finishing steps and GDS were started after detailed routing; the
-complete sign-off, the own checks on the final database and the views of this run have not run.
+The finishing steps and GDS were started after the ECO; the complete sign-off, the own checks on
+the final database and the views of this run have not run.
 Run r13's sign-off results stand in ``signoff/pending`` until they do.

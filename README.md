@@ -114,6 +114,11 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   no synchronizer goes metastable in it. Icarus ignores the SDF's conditional delays; 27 arcs keep
   Liberty's unconditional delay. Its SDF session enables the blocked source gate's arc again,
   which func120 leaves out, so that both sources carry their delays.
+- Run r14's routed database (tree without latency balancing, global route with 148 track units
+  over) reads setup -778.3 ps and hold -385.9 ps at SS in func120 (the ECO's extraction), against
+  -137.7 and -116.6 ps for run r13. Single cells on the worst paths take 200 to 600 ps and one wire
+  496 ps, so some nets are far longer or heavier than placed; the cause is not yet found, and the
+  run has not been signed off. Run r13 remains the signed-off-as-open result.
 - Detailed routing stops after eight iterations (`flow/route.mk`); run r13 needed all eight
   (1 h 46 min) and ended clean, but sign-off still finds one M4 corner-spacing violation at a bank
   pin. Antenna repair after detailed routing is left out (the kit has no antenna rules, as
