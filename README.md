@@ -118,7 +118,7 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   over) reads setup -778.3 ps and hold -385.9 ps at SS in func120 (the ECO's extraction), against
   -137.7 and -116.6 ps for run r13. Single cells on the worst paths take 200 to 600 ps and one wire
   496 ps, so some nets are far longer or heavier than placed; the cause is not yet found, and the
-  run has not been signed off. Run r13 remains the signed-off-as-open result.
+  run has not been through sign-off. Run r13's sign-off (SIGNOFF OPEN) stays the latest.
 - Detailed routing stops after eight iterations (`flow/route.mk`); run r13 needed all eight
   (1 h 46 min) and ended clean, but sign-off still finds one M4 corner-spacing violation at a bank
   pin. Antenna repair after detailed routing is left out (the kit has no antenna rules, as
