@@ -150,10 +150,10 @@ overflow is the global router's. A dash means the stage was not reached.
      - ``r13-first-route.rst``
    * - r14
      - 8b86738 (r10's placement, tree without latency balancing)
-     - detailed routing (0 violations after eight iterations)
-     - -82.1 (after the tree)
-     - -0.57
-     - -83.9 (stage timer; the repair's own +10.0)
+     - GDS, no sign-off
+     - -778.3 (routed, OpenRCX; -658.2 after the setup ECO)
+     - -82.7
+     - -385.9 at SS (routed)
      - 148 after 25
      - 0 router violations
      - -

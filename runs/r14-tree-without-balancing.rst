@@ -169,6 +169,5 @@ any sign-off of this run.
 Not run in this session
 -----------------------
 
-The finishing steps and GDS were started after the ECO; the complete sign-off, the own checks on
-the final database and the views of this run have not run.
+The finishing steps ran after the ECO and wrote the final database and GDS. The complete sign-off, the own checks on the final database and the views of this run have not run.
 Run r13's sign-off results stand in ``signoff/pending`` until they do.
