@@ -73,12 +73,9 @@ export LSR_FLOW_SDC           = $(LSR_ROOT)/constraints/flow.sdc
 export PRE_CTS_TCL            = $(LSR_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL           = $(LSR_ROOT)/flow/cts_repair.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-# The tree builder's latency balancing padded the ungated register tree with 15 delay buffers and
-# every gated branch with up to 17 (231 in all, run r13), to match the slowest gated subtree. That put
-# the registers at 650 to 750 ps at SS against the banks' 390 and left 392 ps of skew. Without it
-# (-no_insertion_delay) the latest core sink came at 654 ps and the skew was 281 ps on the same
-# placement. CTS_ARGS replaces the flow's own flags, so they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
+# the tree builder's own flags, in a file of their own, so that a change there leaves synthesis to
+# placement as they are (flow/reuse.py counts it as an input of the tree step)
+include $(LSR_ROOT)/flow/cts.mk
 
 # test_mode selects the clock ahead of every register, and the stock metric reports never end on that
 export SKIP_REPORT_METRICS = 1

@@ -29,6 +29,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LSR_FLOW_SDC)
 estimate_parasitics -placement
 
+# Slew and capacitance repair on the nets that the tree step and the chain reordering left (run r13's
+# sign-off, without it: slew over its limit at 146 pins, worst 1.622 ns at scan_out_gate_1/A against
+# 0.32 ns, and capacitance over at 9 pins, worst 73.8 fF at link_fifo.read_gray[0] against 46.1 fF).
+repair_design_helper
+
 # repair
 # Setup repair is bounded, because clock-gate enables that the tree leaves short of time cannot be
 # mended by sizing and would otherwise hold the step for hours.

@@ -33,6 +33,11 @@ source $platform/setRC.tcl
 # the tree is routed mostly on M5 (as in the tree step)
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the platform's *xp* bar. Hold repair may use
+# them: each gives several buffers' delay in one site, so fewer cells crowd the banks' pin edges (run
+# r14: 6,189 hold buffers at FF from the buffer list alone, and global routing overflowed there).
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set lsr_before [llength [[ord::get_db_block] getInsts]]
 
 set ::clock_tree_built 1
 set mode $::env(HOLD_MODE)
@@ -41,6 +46,11 @@ estimate_parasitics -placement
 puts "hold_repair: $mode at $::env(HOLD_CORNER) before: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 puts "hold_repair: $mode at $::env(HOLD_CORNER) after: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+set lsr_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} { dict incr lsr_masters [[$inst getMaster] getName] }
+}
+puts "hold_repair: [expr {[llength [[ord::get_db_block] getInsts]] - $lsr_before}] cells added; hold cells in the database by master: $lsr_masters"
 
 # the tree step's legalizer window (cts_setup.tcl)
 detailed_placement -max_displacement {300 150}

@@ -27,7 +27,7 @@ STAGES = [
     ("floorplan", ["flow/floorplan.py", "flow/pdn.tcl", "flow/pins.tcl", "flow/pin_order.cfg",
                    "flow/scan_swap.tcl"]),
     ("place", ["flow/scan_stitch.tcl", "flow/supplies.tcl"]),
-    ("cts", ["flow/cts_setup.tcl", "flow/cts_repair.tcl", "flow/macro_clocks.tcl",
+    ("cts", ["flow/cts.mk", "flow/cts_setup.tcl", "flow/cts_repair.tcl", "flow/macro_clocks.tcl",
              "flow/scan_reorder.tcl", "flow/hold_repair.tcl", "constraints/func120.sdc"]),
     ("grt", ["flow/grt_layers.tcl", "flow/route.mk"]),
     ("route", []),

@@ -45,6 +45,7 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 CLOCK_WIRE_LAYER = "M5"
 TREE_FANOUT = 64
+ARRIVALS_OUT = None
 
 CORE_SKEW_LIMIT = 80.0
 CORE_INSERTION_LIMIT = 350.0
@@ -331,6 +332,12 @@ def measure_clocks(design, session, clock):
         figure("core_skew_late_ps", max(late.values()) - min(late.values()), CORE_SKEW_LIMIT, "ps")
         figure("core_skew_early_ps", max(early.values()) - min(early.values()), CORE_SKEW_LIMIT, "ps")
         figure("core_insertion_ps", max(late.values()), CORE_INSERTION_LIMIT, "ps")
+        if ARRIVALS_OUT:
+            masters = dict(core["sinks"])
+            with open(ARRIVALS_OUT, "w") as out:
+                out.write("sink\tmaster\tearly_ps\tlate_ps\n")
+                for name in sorted(late):
+                    out.write(f"{plain(name)}\t{masters.get(name, '')}\t{early[name]:.1f}\t{late[name]:.1f}\n")
 
     # cfg flip-flops, which take the divided clock, so the generated clock carries the latency from the port
     cfg_names = [name for name, _ in cfg["sinks"]]
@@ -389,7 +396,10 @@ def main():
     parser.add_argument("--spef", help="parasitics (default: estimated from placement)")
     parser.add_argument("--json", required=True, help="figures written here")
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms/asap7"))
+    parser.add_argument("--arrivals", help="each core sink's early and late arrival written here (tab-separated)")
     options = parser.parse_args()
+    global ARRIVALS_OUT
+    ARRIVALS_OUT = options.arrivals
     if options.mode not in MODE_CLOCKS:
         stop(f"unknown mode {options.mode}")
     clock = MODE_CLOCKS[options.mode]
