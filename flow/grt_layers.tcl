@@ -12,6 +12,38 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# Clock nets
+# The platform keeps clock nets on M4 and above (MIN_CLK_ROUTING_LAYER). The banks block M1 to M4, and
+# every bank pin is an M4 stub at the bank's edge, so the clock nets of the register channels crowd
+# those edges. On run r15's tree database, with ten extra iterations: clock nets on M4 to M7 with the
+# tree builder's non-default rule (double spacing), 126 track units over and setup at SS -472.6 ps (TNS
+# -32.6 ns, global-route parasitics); without the rule, 59 units over; on M2 to M7 with the rule, 8
+# units over and -217.4 ps (TNS -10.5 ns). Clock nets may use M2 and M3 here, and the rule is taken
+# off (run r13's router cleared only after it took the rule off one clock net itself, GRT-0273).
+set_routing_layers -clock M2-M7
+set lsr_ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr lsr_ndr_nets
+  }
+}
+puts "grt_layers: non-default rule taken off $lsr_ndr_nets nets"
+
+# The flow runs the detailed router's pin access ahead of global routing, so that the global router
+# works from the access points. With them the banks' pin edges stayed over capacity: run r15's global
+# route had 45 gcells over after twenty extra iterations and 146 track units after twenty-five, and the
+# negotiation's detours took setup at SS in func120 to -947.7 ps (TNS -78.9 ns, global-route
+# parasitics, 2,086,699 um). Every trial that cleared to a few track units (above) routed from the pin
+# shapes, without it; the step's pin access was not tried on its own with the clock layers changed.
+# The detailed router computes its own pin access in any case. Global routing here skips it.
+if {[info commands ::lsr_stock_pin_access] eq ""} {
+  rename ::pin_access ::lsr_stock_pin_access
+  proc ::pin_access {args} {
+    puts "grt_layers: pin access ahead of global routing left out (the detailed router runs its own)"
+  }
+}
+
 # The flow's step closes with incremental global routes (after power recovery) that do not take the
 # step's -allow_congestion, so any overflow left after the extra iterations stops the step there
 # (GRT-0116, run r11) and no database is written. Those incremental routes get the flag too; the

@@ -2,12 +2,12 @@
 # record (flow/reuse.py) counts it as an input of global routing, not of the stages before it.
 
 # What overflow remains after the extra iterations goes on to detailed routing, which mends local
-# overflow, and stands in the run's record. On run r11's tree database the gcells over fell 253, 69,
-# 67, 34 after 5, 10, 15, 20 iterations at two to seven minutes each, and thirty ended at 153 track
-# units over (record r11). Run r13 cleared after sixteen. Run r14's tree, without the latency
-# balancing's delay buffers but with 6,192 hold buffers, had 151 track units over after ten (at the
-# banks' pin edges, x = 290 um), so the router gets twenty-five; it stops once nothing is over.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 25 -congestion_report_iter_step 5 -allow_congestion -verbose
+# overflow, and stands in the run's record. Each extra iteration moves nets off the crowded gcells
+# onto longer paths: on run r15's tree database (global routing from pin shapes, flow/grt_layers.tcl)
+# no extra iteration left 9,040 track units over with setup at SS -143.2 ps and no net over three times
+# its half perimeter; ten left 2 units and -194.5 ps. Twenty-five (with the router's pin access) took
+# setup to -947.7 ps. The router gets ten; it stops once nothing is over.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing stops after eight iterations (the stock limit is 64). Run r09's first two took
 # 48 and 40 minutes at twelve threads; what is left after eight stands in the run's record and in
