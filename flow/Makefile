@@ -68,7 +68,8 @@ flow-route: flow-grt
 # by default: it has run only on the kit's small example block. The setup round makes its own
 # threshold-voltage swaps (repair_timing's swap crashed on run r13's routed database, signal 11 in
 # the global router's callback on dbInst::swapMaster); on that database it took setup at SS from
-# -137.7 to -100.5 ps (TNS -3.41 to -0.20 ns) with 574 swaps.
+# -137.7 to -100.5 ps (TNS -3.41 to -0.20 ns) with 574 swaps. Its swaps are applied to the routed
+# database in a session of their own, since the extraction drops the router's patch wires (run r15).
 ECO_HOLD ?= 0
 ECO_SETUP ?= 1
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
@@ -76,7 +77,8 @@ ECO = ECO_ROOT=$(LSR_ROOT) ECO_REPORT=$(ECO_REPORTS) \
       openroad -exit -no_init -threads 14 $(LSR_ROOT)/flow/eco.tcl
 
 flow-eco: flow-route
-	@if [ ! -f $(FLOW_RESULTS)/5_route.eco -o $(FLOW_RESULTS)/5_route.eco -ot $(FLOW_RESULTS)/5_3_fillcell.odb ]; then \
+	@if [ ! -f $(FLOW_RESULTS)/5_route.eco -o $(FLOW_RESULTS)/5_route.eco -ot $(FLOW_RESULTS)/5_3_fillcell.odb \
+	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/eco.tcl ]; then \
 	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
 	  rm -f $(ECO_REPORTS)/eco_extra_nets.txt && \
 	  if [ "$(ECO_HOLD)" = 0 ]; then cp $(FLOW_RESULTS)/5_route_pre_eco.odb $(FLOW_RESULTS)/5_route_eco_hold.odb; \

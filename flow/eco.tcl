@@ -6,8 +6,12 @@
 #   of the nets whose guides pass within ECO_GUIDE_MARGIN um (default 1) of one, and of the nets named
 #   in ECO_EXTRA_NETS are removed; those nets are routed again (incremental global route, then
 #   detailed route over the block), and fill is placed again.
-# - setup: threshold-voltage swaps alone, which change no wire.
-# A round without violations writes the database unchanged.
+# - setup: threshold-voltage swaps alone, which change no wire. OpenRCX's extraction drops the
+#   detailed router's patch wires from the database in memory (run r15: sign-off then found 27,750
+#   M2 minimum-area and 27,963 V1 enclosure violations on the database that this round had written).
+#   The round therefore writes its swaps to a list (eco_setup_swaps.tsv), and a second session
+#   without extraction (ECO_KIND=apply, ECO_SWAPS) applies them to the routed database as read.
+# A round without violations copies the database unchanged.
 # usage: openroad -exit -no_init -threads N flow/eco.tcl
 #   env ECO_IN (routed database), ECO_OUT (database written), ECO_ROOT (project root),
 #       ECO_CORNER (fast or slow), ECO_MODE (func120, func90 or shift), ECO_KIND (hold or setup),
@@ -17,7 +21,32 @@
 foreach name {ECO_IN ECO_OUT ECO_ROOT ECO_CORNER ECO_MODE ECO_KIND ECO_REPORT} {
   if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
-if {[lsearch {hold setup} $::env(ECO_KIND)] < 0} { error "eco: ECO_KIND is $::env(ECO_KIND)" }
+if {[lsearch {hold setup apply} $::env(ECO_KIND)] < 0} { error "eco: ECO_KIND is $::env(ECO_KIND)" }
+
+# the setup round's swaps, applied to the database as read (no extraction in this session)
+if {$::env(ECO_KIND) eq "apply"} {
+  if {![info exists ::env(ECO_SWAPS)] || ![file exists $::env(ECO_SWAPS)]} { error "eco: no swap list ECO_SWAPS" }
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set applied 0
+  set handle [open $::env(ECO_SWAPS)]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: apply: no instance $name" }
+    if {[[$inst getMaster] getName] ne $from} { error "eco: apply: $name is [[$inst getMaster] getName], not $from" }
+    set target [$db findMaster $to]
+    if {$target eq "NULL"} { error "eco: apply: no master $to" }
+    $inst swapMaster $target
+    incr applied
+  }
+  close $handle
+  write_db $::env(ECO_OUT)
+  puts "eco: $applied swaps applied to $::env(ECO_IN), written $::env(ECO_OUT)"
+  exit
+}
 set platform /opt/orfs/flow/platforms/asap7
 set tag [dict get {slow SS fast FF} $::env(ECO_CORNER)]
 foreach {group date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
@@ -54,8 +83,8 @@ eco_extract before
 eco_slack before
 set kind [dict get {hold min setup max} $::env(ECO_KIND)]
 if {[sta::worst_slack_cmd $kind] >= 0} {
-  puts "eco: no $::env(ECO_KIND) violation in $::env(ECO_MODE) at $::env(ECO_CORNER); database written unchanged"
-  write_db $::env(ECO_OUT)
+  puts "eco: no $::env(ECO_KIND) violation in $::env(ECO_MODE) at $::env(ECO_CORNER); database copied unchanged"
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
 }
 
@@ -77,6 +106,7 @@ if {$::env(ECO_KIND) eq "setup"} {
     if {$vt eq "SL"} { incr slvt }
   }
   set swapped 0
+  set swap_list {}
   for {set round 1} {$round <= 12} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
     if {[llength $ends] == 0} { break }
@@ -93,6 +123,7 @@ if {$::env(ECO_KIND) eq "setup"} {
         set target [$db findMaster ${base}_ASAP7_75t_SL]
         if {$target eq "NULL"} { continue }
         if {100.0 * ($slvt + 1) / $cells > $share_limit} { set full 1; break }
+        lappend swap_list [join [list $name $master ${base}_ASAP7_75t_SL] "\t"]
         $inst swapMaster $target
         incr slvt
         incr round_swaps
@@ -106,8 +137,15 @@ if {$::env(ECO_KIND) eq "setup"} {
   }
   puts [format "eco: %d cells swapped to SLVT, SLVT share %.2f%% of %d cells" $swapped [expr {100.0 * $slvt / $cells}] $cells]
   eco_slack after
-  write_db $::env(ECO_OUT)
-  puts "eco: written $::env(ECO_OUT)"
+  set swaps_file $::env(ECO_REPORT)/eco_setup_swaps.tsv
+  set handle [open $swaps_file w]
+  puts -nonewline $handle [join $swap_list "\n"]
+  if {[llength $swap_list]} { puts $handle "" }
+  close $handle
+  # a session of its own applies them to the database as read, with its patch wires
+  set ::env(ECO_KIND) apply
+  set ::env(ECO_SWAPS) $swaps_file
+  puts [exec openroad -exit -no_init -threads 1 $::env(ECO_ROOT)/flow/eco.tcl 2>@1]
   exit
 }
 
