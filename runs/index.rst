@@ -158,3 +158,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations
      - -
      - ``r14-tree-without-balancing.rst``
+   * - r15
+     - 7195703, 73ed13a and the ECO fix (rebuilt from an empty build folder)
+     - GDS, complete sign-off
+     - -60.6 (routed, after the setup ECO; -186.7 before)
+     - -0.25
+     - -58.6 (-10.4 at SS)
+     - 3 track units after 10
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 9,686 cells, 45,410 macros
+     - ``r15-macro-clocks-and-clock-layers.rst``

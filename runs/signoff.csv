@@ -2,16 +2,16 @@ name,figure,value
 lsr,bench_mpixel_per_s,786.6
 lsr,bench_window_from_ns,25709.5
 lsr,bench_window_to_ns,54550
-lsr,cell_area_um2,9703.6
+lsr,cell_area_um2,9686.35
 lsr,core_area_um2,100914
 lsr,die_area_um2,102438
 lsr,excepted_endpoints,428
 lsr,exceptions,39
-lsr,hold_slack_ns,-0.792023
+lsr,hold_slack_ns,-0.847048
 lsr,max_delays_ns,0.986
 lsr,period_ns,0.986
-lsr,power_mw,96.1404
-lsr,setup_slack_ns,-0.137662
+lsr,power_mw,96.6512
+lsr,setup_slack_ns,-0.060645
 lsr,synth_cells,51262
 lsr,timed_endpoints,78305
-lsr,wire_length_um,1.72711e+06
+lsr,wire_length_um,1.75757e+06

@@ -10,7 +10,7 @@ gives each output pixel an affine source point from a double-buffered per-band t
 1,014 MHz (120 Hz) or 760.5 MHz (90 Hz). It is a flat ASAP7 block of about 48,600 cells,
 closed at the SS corner (0.63 V, 100 C).
 
-![Routed layout: banks in blue, flip-flops in orange, clock cells in red, other cells in green (run r13)](runs/r13-final.png)
+![Routed layout: banks in blue, flip-flops in orange, clock cells in red, other cells in green (run r15)](runs/r15-final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst` and the review findings in `doc/design_review.rst`. Runs are recorded
@@ -29,22 +29,22 @@ in `runs/`.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 and 20 of 20 | signoff mutants, commit of this README |
 | Coverage of lines and branches | 90% | met | signoff coverage, commit of this README |
 | Placed setup WNS, SS, func120 | -49 ps or better | +109.0 ps (func90 +424.5 ps), ideal clocks, frozen RTL; +49.2 ps in r02 | r03, r02 |
-| Setup after the clock tree, SS, func120 | 0 | -27.6 ps (TNS -0.15 ns), placement parasitics, after hold repair | r09 |
-| Setup after global routing, SS, func120 | 0 | -56.4 ps (TNS -0.48 ns), global-route parasitics | r09 |
-| Hold after global routing, FF / SS, func120 | 0 | -23.7 ps (TNS -1.1 ns) / +5.9 ps, global-route parasitics; 4,280 hold buffers from the repair after the tree | r09 |
-| Core skew, every sink with macros | 80 ps | 392.3 ps at SS, 282.6 ps at FF (macro pins earliest), final SPEF; tree without latency balancing, placement parasitics: 281.0 / 214.6 ps (r11's tree: 381.9 / 273.2) | r13, r14 |
-| Insertion through the mux / to the cfg registers | 350 / 420 ps | 746.8 / 490.9 ps at SS, 535.3 / 301.5 ps at FF, final SPEF; tree without latency balancing, placement parasitics: 653.6 / 590.3 ps at SS, 453.8 / 364.0 ps at FF | r13, r14 |
-| SLVT share of cells | 25% | 9.92% | r13 |
-| Global routing | no overflow | no overflow after sixteen extra iterations (the router took the non-default rule off one clock net after nine), 1,895,090 um; r11 with thirty: 153 track units over; r14 (tree without latency balancing, 6,192 hold buffers): 148 track units over after 25, at the banks' pin edges | r13, r14 |
-| Hold repair after the tree | | 2,700 buffers (1,972 endpoints) once each macro gate is clocked ahead of every delay buffer; 6,486 before; without latency balancing 6,189 at FF and 3 at SS | r11, r10, r14 |
-| Four-state simulation, control outputs after reset | none unknown | none unknown on the final netlist | r13 |
-| Detailed routing | no violation | 0 after eight iterations (1 h 46 min at fourteen threads); sign-off's routing check: one M4 corner-spacing violation at a bank pin. r14 (148 track units over from global routing): 0 after eight iterations, 2 h 18 min | r13, r14 |
-| Setup, routed, SS, func120 / func90 | 0 | -137.7 ps (101 endpoints, TNS -3.41 ns) / +134.2 ps, no timing ECO | r13 |
-| Hold, routed, func120 SS / TT / FF | 0 | -116.6 / -42.0 / -61.3 ps (849 / 357 / 334 endpoints); shift at SS -792.0 ps | r13 |
-| Clock slew, routed | 60 ps | 147.6 ps at TT (741 clock pins over) | r13 |
-| Scan shift through every chain | all 16 shift | all 16, final database, 777 cycles | r13 |
-| DRC, LVS, IR drop, power | see `signoff/lsr.limits.toml` | pass: no DRC violation in the 215 windows judged (94,594 markers in 17 rules that stock blocks break too are not judged), LVS by metal tracing (the kit has no device deck), IR drop 1.82% (12.8 mV), 96.1 mW of which 82.0 mW macros | r13 |
-| Complete sign-off | SIGNOFF PASS | not signed off: routing, slack, clocks and electrical stay open (`signoff/pending`) | r13 |
+| Setup after the clock tree, SS, func120 | 0 | -91.2 ps (TNS -1.05 ns), placement parasitics, after hold repair (the coefficient tables' gate enables); r09: -27.6 ps | r15, r09 |
+| Setup after global routing, SS, func120 | 0 | -169.6 ps (TNS -8.06 ns), global-route parasitics; with clock nets on M4 to M7 and 25 extra iterations -947.7 ps | r15 |
+| Hold after global routing, FF / SS, func120 | 0 | SS -32.8 ps (TNS -0.39 ns), global-route parasitics (FF not read); r09: -23.7 / +5.9 ps | r15, r09 |
+| Core skew, every sink with macros | 80 ps | 292.5 ps at SS, 225.7 ps at FF, final SPEF (r13: 392.3 / 282.6 ps) | r15 |
+| Insertion through the mux / to the cfg registers | 350 / 420 ps | 772.7 / 541.4 ps at SS, 544.1 / 345.3 ps at FF, final SPEF | r15 |
+| SLVT share of cells | 25% | 12.66% after the setup ECO's 1,261 swaps | r15 |
+| Global routing | no overflow | 3 track units over after ten extra iterations, 1,922,153 um (clock nets on M2 to M7 without the non-default rule); r14: 148 over after 25 | r15, r14 |
+| Hold repair after the tree | | 2,223 cells at FF (HB4xp67 delay cells), none at SS; r11: 2,700 buffers; without latency balancing 2,532 + 1,464 | r15 |
+| Four-state simulation, control outputs after reset | none unknown | none unknown on the final netlist | r15 |
+| Detailed routing | no violation | 0 after eight iterations (41 min at fourteen threads); sign-off's routing check passes (r13: one M4 corner-spacing violation) | r15 |
+| Setup, routed, SS, func120 / func90 | 0 | -60.6 ps (10 endpoints, TNS -0.25 ns) after the setup ECO (-186.7 ps before) / met | r15 |
+| Hold, routed, func120 SS / TT / FF | 0 | -10.4 / -25.6 / -58.6 ps (5 / 98 / 253 endpoints); shift at SS -847.1 ps (177 endpoints) | r15 |
+| Clock slew, routed | 60 ps | 194.7 ps at TT (681 clock pins over) | r15 |
+| Scan shift through every chain | all 16 shift | all 16, final database, 777 cycles | r15 |
+| DRC, LVS, IR drop, power | see `signoff/lsr.limits.toml` | pass: no DRC violation in the 215 windows judged (93,826 markers in 17 rules that stock blocks break too are not judged), LVS by metal tracing (the kit has no device deck), IR drop 1.84% (12.9 mV), 96.7 mW of which 82.0 mW macros | r15 |
+| Complete sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: slack, clocks and electrical stay open (`signoff/pending`); drc, lvs, routing and the other 22 groups pass | r15 |
 
 The design is not signed off. What is not met stands in `signoff/pending`.
 
@@ -74,31 +74,39 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   register block (checked again in the scan timing, so the pins do not change), and an
   inverted overflow toggle at its synchronizer (cleared by every reset before it can act).
 - The clock trees do not meet the plan's insertion and skew targets. Run r13 (final SPEF) read
-  core insertion 747 ps and skew 392 ps at SS and cfg insertion 491 ps. Most of that insertion
-  was the tree builder's latency balancing, which padded the ungated register tree with 15 delay
-  buffers and each gated branch with up to 17. Run r14 builds the tree without it: on the tree
-  database (placement parasitics) the core insertion is 654 ps at SS (454 at FF) and the skew
-  281 ps (215 at FF), against 786 and 382 ps for r13's tree. The skew left lies between gated
-  subtrees (the packer's ring slots at 373 ps, column 1's chain registers at 654 ps, whose gated
-  subtree of 256 sinks spreads over about 130 um), and the cfg insertion is 590 ps at SS. With no
-  delay buffers left, `flow/macro_clocks.tcl` finds none to bypass above the macros' gates. Without the balancing the hold repair after the tree needs 6,192 buffers (2,700 in run r11).
+  core insertion 747 ps and skew 392 ps at SS and cfg insertion 491 ps. Run r15's tree (latency
+  balancing on, the macros' gates placed by timing) reads on its database, with placement
+  parasitics, core insertion 747.0 ps and skew 233.9 ps at SS (494.3 and 151.6 ps at FF) and cfg
+  insertion 556.0 ps. Most of the insertion is the tree builder's latency balancing (delay buffers
+  ahead of the ungated register tree); without it (run r14) the registers' own spread stays and
+  hold repair needs far more cells (record r15).
+- `flow/macro_clocks.tcl` reconnects a macro's gate to a net up its branch without weighing the
+  distance to that net's driver: in run r15 one delay buffer at (271, 158) um drives two bank gates
+  at the die's south edge (285.6 ps of slew at TT on the tree database), and those banks came after
+  their writers again. The lead it aims at (80 ps) comes out at 80 to 110 ps, in steps of one
+  buffer.
 - The flow repairs hold in func120 only (after the tree at FF and then at SS). A pass in shift
-  constraints buffered the cfg registers' functional inputs, which shift mode does not use (run r08). In run
-  r13 hold misses in every mode: at SS by 116.6 ps (849 endpoints, bank read data launched about
-  390 ps before the race guard's registers are clocked; the macros' single timing view does not
-  slow at SS while the skew grows), at FF by 61.3 ps (bank write data), in shift by 792.0 ps at SS.
-- Nothing repairs slew and capacitance after the tree step: run r13 breaks the slew limit at 146
-  pins at SS (worst the scan-out gates, 1.62 ns) and capacitance at 9, and the clock slew limit
-  (60 ps) at 741 clock pins (147.6 ps, link FIFO registers at TT).
-- Global routing of r10's placement cleared only once the router took the non-default rule off a
-  clock net (run r13, after nine of ten extra iterations, then seven more); that placement is 10.5%
-  longer in HPWL than r08's with the same settings, and the banks' pin edges facing the register
-  channels (x = 193 and 287 um) stay the crowded spot. A placement with a 6 um row halo beside the
-  macros (run r12) stopped in global placement (GPL-0305, divergence).
+  constraints buffered the cfg registers' functional inputs, which shift mode does not use (run
+  r08). In run r15 hold misses at SS by 10.4 ps (5 endpoints), at TT by 25.6 ps and at FF by
+  58.6 ps (253 endpoints, the packer's write data to the write slots), and in shift by 847.1 ps at
+  SS: in shift mode the cfg registers take scan_clk at 1.433 ns at SS against a mean of 0.607 ns
+  over the port registers, so the scan input of their chain and the paths into them miss hold.
+- Slew and capacitance are repaired after the tree step since run r15 (run r13 broke the slew
+  limit at 146 pins and capacitance at 9). Clock slew is not: on run r15's tree database (TT,
+  placement parasitics) 1,008 clock pins are over 60 ps, most on the leaf nets of the link FIFO's
+  64 entry gates, whose registers lie scattered (110 to 176 ps), and one leaf of the packer's ring
+  slots (194.5 ps).
+- Global routing: the router's extra iterations move nets off crowded gcells onto long detours, and
+  with clock nets held on M4 and above, as the platform sets them, the banks' pin edges stayed
+  crowded (runs r14 and r15's first route: about 146 track units over after 25 iterations and
+  setup -947.7 ps at SS with global-route parasitics). Run r15 routes clock nets on M2 to M7
+  without the tree's non-default rule and without the router's pin access ahead of it; the pin
+  access was not tried alone. Clock wires on M2 and M3 are more resistive than the M5 that the
+  tree step estimates with.
 - The ECO stage's hold round (`flow/eco.tcl`) is left out by default (`ECO_HOLD=0`): it has not
   run to its end on this block. On run r13's routed database it found 436 endpoints failing hold
   at FF and met its estimate (+5.0 ps) with 16 buffers, but it removed the wires of 17,676 nets
-  for rerouting, and the trial was stopped in that detailed route to free the cores for run r14. Its setup round swaps cells itself, since repair_timing's swap crashed on run
+  for rerouting, and the trial was stopped in that detailed route to free the cores for run r14. Its extraction drops the detailed router's patch wires from the database in memory; the hold round still writes its database from that session, and only the setup round keeps them (its swaps are applied in a session of their own, since run r15's first sign-off found 27,750 M2 minimum-area markers on a database written after extraction). Its setup round swaps cells itself, since repair_timing's swap crashed on run
   r13's routed database (OpenROAD signal 11 in the global router's callback on
   `dbInst::swapMaster`); on that database the round took setup at SS from -137.7 to -100.5 ps
   (TNS -3.41 to -0.20 ns) with 574 swaps, and six endpoints are left whose paths have no cell
@@ -115,10 +123,8 @@ The outline that 52% utilization gives for the frozen design is derived in the s
   Liberty's unconditional delay. Its SDF session enables the blocked source gate's arc again,
   which func120 leaves out, so that both sources carry their delays.
 - Run r14's routed database (tree without latency balancing, global route with 148 track units
-  over) reads setup -778.3 ps and hold -385.9 ps at SS in func120 (the ECO's extraction), against
-  -137.7 and -116.6 ps for run r13. Single cells on the worst paths take 200 to 600 ps and one wire
-  496 ps, so some nets are far longer or heavier than placed; the cause is not yet found, and the
-  run has not been through sign-off. Run r13's sign-off (SIGNOFF OPEN) stays the latest.
+  over after 25 extra iterations) read setup -778.3 ps and hold -385.9 ps at SS in func120; run
+  r15 found the cause in the global route's detours (record r15). Run r14 was not signed off.
 - Detailed routing stops after eight iterations (`flow/route.mk`); run r13 needed all eight
   (1 h 46 min) and ended clean, but sign-off still finds one M4 corner-spacing violation at a bank
   pin. Antenna repair after detailed routing is left out (the kit has no antenna rules, as
@@ -169,9 +175,9 @@ reset, and then `clk_sel` switches both ways, 24 times with the toggle stepped b
 pulses and bursts too short for the synchronizers. Every output edge must arrive exactly at one
 source's SDF latency, the mux must settle on the selected source each time, and no phase at the
 select or at the gates and the OR ahead of it may be narrower than half a `clk_a` period less
-the largest rise-to-fall difference of the source paths (484.5 ps at SS, 487.6 ps at FF). On run
-r13 the narrowest phases at the mux output are 488.9 ps high and 497.1 ps low at SS (490.8 and
-495.2 ps at FF), with 36 switches each way, and `make mode-switch-sdf-case` shows the check
+the largest rise-to-fall difference of the source paths (482.3 ps at SS, 487.4 ps at FF on run
+r15). On run r15 the narrowest phases at the mux output are 485.9 ps high and 500.1 ps low at SS
+(490.1 and 495.9 ps at FF), with 36 switches each way (run r13: 488.9 and 497.1 ps at SS), and `make mode-switch-sdf-case` shows the check
 failing when the enable of the `clk_a` gate is tied high (a 20.4 ps phase at the OR). Icarus
 applies no timing checks, so no synchronizer goes metastable in this simulation.
 
@@ -184,22 +190,24 @@ applies no timing checks, so no synchronizer goes metastable in this simulation.
 - Scan flops are swapped in after the floorplan and stitched into 16 chains by domain after the
   first placement (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`).
 - Placement is timing- and routability-driven at a density of 0.60.
-- The tree step (`flow/cts_setup.tcl`, `flow/cts_repair.tcl`): the tree builder without its
-  latency balancing (`-no_insertion_delay`), clock wires estimated on M5,
-  every clock gate SLVT (ICGx5 before a macro, ICGx2 elsewhere), the mux's and the divider's
-  selects held beside the OR gate at the clock pins, the divider's flop clocked from the mux
-  output, each macro's gate clocked from the net ahead of the topmost delay buffer above it
-  (`flow/macro_clocks.tcl`, which walks up through every buffer), the chains ordered by leaf
-  clock net (`flow/scan_reorder.tcl`), then setup repair.
+- The tree step (`flow/cts_setup.tcl`, `flow/cts_repair.tcl`, builder flags in `flow/cts.mk`):
+  the tree builder with its latency balancing, clock wires estimated on M5, every clock gate SLVT
+  (ICGx5 before a macro, ICGx2 elsewhere), the mux's and the divider's selects held beside the OR
+  gate at the clock pins, the divider's flop clocked from the mux output, each macro's gate moved
+  up its branch to the lowest net from which the macro's clock pin comes at least 80 ps ahead of
+  the earliest register that writes it (`flow/macro_clocks.tcl`, at SS with placement
+  parasitics), the chains ordered by leaf clock net (`flow/scan_reorder.tcl`), slew and
+  capacitance repair, then setup repair.
 - Hold is repaired after the tree in func120's constraints, at the fast corner and then at the
-  slow one, a session each (`flow/hold_repair.tcl`).
-- Global routing keeps 0.25 of M2 and M3 back, 0.05 of M4 (the banks' pin layer, where the
-  overflow of runs r10 and r11 lay) and 0.15 of M5 to M7 (`flow/grt_layers.tcl`), with 25 extra
-  iterations at most; the step's closing incremental routes take `-allow_congestion` as its
-  first route does, and where they end congested the step's closing estimate takes placement
-  parasitics. Detailed routing stops after eight iterations with no antenna rounds after it
-  (`flow/route.mk`, an input of global routing alone in the reuse record). Global and detailed
-  routing take fourteen threads, the other steps eight.
+  slow one, a session each, with the kit's HB delay cells allowed (`flow/hold_repair.tcl`).
+- Global routing keeps 0.25 of M2 and M3 back, 0.05 of M4 (the banks' pin layer) and 0.15 of M5
+  to M7, lets clock nets use M2 to M7 without the tree builder's non-default rule, and leaves out
+  the router's pin access ahead of it (`flow/grt_layers.tcl`, reasons and trials of run r15
+  there), with ten extra iterations at most; the step's closing incremental routes take
+  `-allow_congestion` as its first route does, and where they end congested the step's closing
+  estimate takes placement parasitics. Detailed routing stops after eight iterations with no
+  antenna rounds after it (`flow/route.mk`, an input of global routing alone in the reuse
+  record). Global and detailed routing take fourteen threads, the other steps eight.
 - A timing ECO on the routed database (`flow/eco.tcl`, `make flow-eco`), each round in a session
   of its own with parasitics extracted from the wires: hold in func120 at the fast corner by
   buffers (new cells legalized with every other cell held, the wires of the touched nets and of
@@ -207,7 +215,8 @@ applies no timing checks, so no synchronizer goes metastable in this simulation.
   stops on nets it left unconnected, those are removed too and the round runs again, three times
   at most), then setup in func120 at the slow corner by threshold-voltage swaps alone, which
   change no wire (every cell of every failing path to SLVT, in rounds, up to 20% of the cells in
-  SLVT). A round without violations leaves the database unchanged; `ECO_HOLD` (0 by default)
+  SLVT), applied to the routed database in a session without extraction, which would drop the
+  router's patch wires. A round without violations leaves the database unchanged; `ECO_HOLD` (0 by default)
   and `ECO_SETUP` (1) select the rounds (see Known weaknesses).
 
 `make clock-cases` shows each clock check failing on its bad
