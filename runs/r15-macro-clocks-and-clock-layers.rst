@@ -69,8 +69,8 @@ are coarse (a delay buffer of 25 to 40 ps), so the lead came out at 80 to 110 ps
 buffers that drove nothing afterwards were removed.
 
 The net that a gate joins can lie far from it: ``delaybuf_148_clk_a`` at (271, 158) um drives the
-gates of store[1] bank 3 and store[2] bank 3 at (193, 2) and (287, 3), and the own probe at TT
-(placement parasitics, clock wires on M5) reads 285.6 and 255.8 ps of slew at their clock pins. The
+gates of store[1] bank 3 and store[2] bank 3 at (193, 2) and (287, 3), and a probe script at TT (not kept in the repository;
+placement parasitics, clock wires on M5) reads 285.6 and 255.8 ps of slew at their clock pins. The
 clock check later put those two banks, and store[2] bank 1, at 679 to 690 ps at SS, after their
 writers, where the tree step's own estimate had 564 to 615 ps. The script does not weigh the
 distance.
@@ -147,7 +147,7 @@ clock wires on M5):
 Registers at SS: 983 arrive in 600 to 650 ps, 4,068 in 650 to 700 and 1,387 in 700 to 750; the
 macros at 513 to 690 ps.
 
-Clock slew on the tree database at TT (own probe, placement parasitics): 1,008 of 10,910 clock
+Clock slew on the tree database at TT (a probe script not kept in the repository, placement parasitics): 1,008 of 10,910 clock
 pins over 60 ps. Besides the two bank gates above, the leaf nets of the link FIFO's entry gates
 (6 to 13 registers a leaf buffer, 110 to 176 ps) and one leaf of the packer's ring slots (13
 registers, 194.5 ps).
@@ -167,7 +167,7 @@ router's extra iterations had moved nets off the crowded gcells onto long detour
 r14's routed timing as well (148 track units over after 25 iterations, -778.3 ps). Detailed
 routing was started on it and stopped.
 
-Trials on the same tree database (own probe: the flow's layer adjustments, ``global_route
+Trials on the same tree database (a probe script not kept in the repository: the flow's layer adjustments, ``global_route
 -allow_congestion``, then the stage timer's figures; nets of two to four pins over 20 um compared
 by guide length against half perimeter):
 
