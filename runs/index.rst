@@ -178,3 +178,23 @@ overflow is the global router's. A dash means the stage was not reached.
      - -
      - -
      - ``r16-clock-structure.rst``
+   * - r17
+     - af05e58 (clean checkout, empty build folder)
+     - GDS, complete sign-off
+     - -83.4 (routed, after the setup ECO; -180.4 before)
+     - -0.46
+     - -10.6 (indication only: 291 clock nets without parasitics)
+     - 1 track unit after 10
+     - 0 router violations; sign-off: 15 V1.S.2 markers in ICGx8DC
+     - -
+     - ``r17-first-build-of-the-structure.rst``
+   * - r18
+     - 5dc520b (clean checkout, empty build folder)
+     - GDS, complete sign-off, own checks, views
+     - -65.9 (routed, after the setup ECO; -101.2 before)
+     - -0.20
+     - -23.4 (shift -59.1)
+     - 2 track units after 10
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 9,917 cells, 45,410 macros
+     - ``r18-clocks-pass.rst``
