@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The late-stage reprojection store (``lsr``) is a flat ASAP7 block of 504.522 x 203.04 um with
+The late-stage reprojection store (``lsr``) is a flat ASAP7 block of 504.52 x 203.04 um with
 16 ``fakeram7_256x256`` banks and two ``fakeram7_128x64`` table macros inside. It takes pixel
 pairs from the link receiver on its west edge, drives the panel transmitter from its east edge
 and is programmed over AXI4-Lite on its south edge, where its clock, reset and scan pins also
@@ -43,7 +43,7 @@ take one session for each mode and corner.
        boxes with their LEF pins), so the chip's merge must supply it.
    * - LEF
      - ``lsr.lef``
-     - Abstract, ``CLASS BLOCK``, 504.522 x 203.04 um. Signal pins on M4 (west and east
+     - Abstract, ``CLASS BLOCK``, 504.52 x 203.04 um. Signal pins on M4 (west and east
        edges) and M5 (south edge). M1 to M7 are each obstructed over the whole block. M8 and
        M9 carry no obstruction, only the ``VDD`` and ``VSS`` straps, which are the supply pins.
    * - Liberty
@@ -84,10 +84,13 @@ from ``clk_a`` (func120) or ``clk_b`` (func90), and divided by 1 from ``scan_clk
 The host arcs are exact only at the 4 fF load on ``cfg_clk_out`` that the constraints give.
 
 The views carry no derate on their checks and only the late path of a clock-to-output arc.
-Compared with the block's own timing on run r15's final database (``make views-compare``),
-input limits come out up to 34 ps optimistic for setup and the earliest output arrivals up to
-93 ps late at SS. Hold across the block's boundary must therefore be timed flat with ``lsr.v``
-and ``lsr.spef``, or with that margin added.
+Compared with the block's own timing on run r18's final database (``make views-compare``, a
+setup and a hold limit on two ports of each input interface, the latest and earliest arrival on
+two ports of each output interface, in each mode at SS and FF), the views' input setup limits
+come out up to 29.3 ps optimistic (shift at SS; 19.6 ps in func120), their input hold limits up to
+29.2 ps optimistic, the earliest output arrivals up to 34.0 ps late (func90 at SS) and the latest
+within 8.7 ps. Hold across the block's boundary must therefore be timed flat with ``lsr.v`` and
+``lsr.spef``, or with 35 ps of margin added.
 
 Clocks
 ------

@@ -98,3 +98,15 @@ Against run r15 (stock tree builder): clock slew over at 0 pins (681), ``scan_cl
 its limit (825.7 ps), core insertion 480.2 ps at SS (772.7), core skew 93.5 ps (292.5), cfg
 insertion 417.7 ps (541.4), setup -65.9 ps (-60.6), hold at FF -23.4 ps over 27 endpoints (-58.6
 over 253), shift hold -59.1 ps (-847.1), slew over at 329 pins (232).
+
+Views against the block
+-----------------------
+
+``make views-compare`` on this run's views and final database, after the run (two threads a
+session): a setup and a hold limit on two ports of each input interface, the latest and earliest
+arrival on two ports of each output interface, and the early and late latency of
+``cfg_clk_out``, in func120, func90 and shift at SS and FF, the Liberty view timed in a top of its
+own against the block's timing with its SPEF. View minus block: input setup limits +0.3 to
++29.3 ps (shift at SS the widest), input hold limits -29.2 to +12.8 ps, earliest output arrivals
++15.1 to +34.0 ps (func90 at SS the widest), latest output arrivals -1.8 to +8.7 ps. The views are
+optimistic by up to about 35 ps for hold across the boundary; ``doc/integration.rst`` says so.
