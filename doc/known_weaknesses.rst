@@ -74,20 +74,21 @@ out, and the kit has no antenna rules.
 Timing ECO
 ----------
 
-The ECO stage's hold round (``flow/eco.tcl``) is left out by default (``ECO_HOLD=0``), because
-it has not run to its end on this block. On run r13's routed database it found 436 endpoints
-failing hold at FF and met its estimate (+5.0 ps) with 16 buffers, but it removed the wires of
-17,676 nets for rerouting, and the trial was stopped in that detailed route. On a routed copy of
-the kit's small example block its detailed route stopped on nets that it left unconnected
-(DRT-0206) until the wires of the nets beside the new cells were removed as well, and a last
-trial stopped on a maze-route failure (DRT-0255). Its extraction drops the detailed router's
-patch wires from the database in memory, and the hold round still writes its database from that
-session.
+The ECO (``flow/eco.tcl``, ``flow/eco_rounds.sh``) repairs against one SPEF extracted from the
+routed database before its first repair. A repair session after the first sees the nets that an
+earlier session changed with that SPEF's parasitics of their old wires, or with none, so its
+slack figures for those nets are estimates until the block is routed and extracted again; the
+swap round that follows the routing is the first to see them extracted. The block is routed again
+as a whole from its guides: rerouting only the nets that a repair touched and their neighbours
+stopped on run r18's database in the first detailed-routing iteration (DRT-1231, a pin without
+access point on a scan-enable net that the repair had not touched). Routing the block again
+changes the clock nets' wires too.
 
-The setup round swaps cells itself, because ``repair_timing``'s swap crashed on run r13's routed
-database (OpenROAD signal 11 in the global router's callback on ``dbInst::swapMaster``). Its
-swaps are applied in a session of their own, since run r15's first sign-off found 27,750 M2
-minimum-area markers on a database written after extraction.
+The swap round swaps cells itself, because ``repair_timing``'s swap crashed on run r13's routed
+database (OpenROAD signal 11 in the global router's callback on ``dbInst::swapMaster``). No
+session that writes a database extracts: run r15's first sign-off found 27,750 M2 minimum-area
+markers on a database written after extraction, which drops the detailed router's patch wires in
+memory.
 
 Checks and views
 ----------------
@@ -99,7 +100,8 @@ unconditional delay. Its SDF session enables the blocked source gate's arc again
 leaves out, so that both sources carry their delays.
 
 The Liberty views come from ``write_timing_model``, which sets the derates aside and keeps only
-the late path of a clock-to-output arc. Against the block's own timing, input limits come out up
-to 34 ps optimistic for setup and earliest output arrivals up to 93 ps late at SS, so hold across
-the block's boundary must be timed flat with the netlist and SPEF, or with that margin. The host
+the late path of a clock-to-output arc. Against the block's own timing on run r18's database,
+input setup limits come out up to 29.3 ps optimistic, input hold limits up to 29.2 ps optimistic
+and earliest output arrivals up to 34.0 ps late, so hold across the block's boundary must be timed
+flat with the netlist and SPEF, or with 35 ps of margin. The host
 arcs are exact only at the 4 fF load on ``cfg_clk_out`` that the constraints give.

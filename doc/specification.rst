@@ -496,8 +496,9 @@ every run and writes the macro placement and keep-outs with it.
      - 100,940 um2
    * - Core at 2.5:1 on the site (0.054 um) and row (0.27 um) grid
      - 502.362 x 200.88 um (9,303 sites, 744 rows)
-   * - Die with a 1.08 um margin on each side
-     - 504.522 x 203.04 um, 102,438 um2
+   * - Die with a 1.08 um margin on each side, given to 10 nm and rounded down (the east
+       margin is then 1.078 um)
+     - 504.52 x 203.04 um, 102,437.7 um2 (the outline limit is 102,438 um2)
 
 Before the store columns' OR trees were kept apart (README, section RTL freeze) the cells took
 6,917 um2 and the core was 501.55 x 200.61 um (run r03). With the AXI responses held low in
@@ -531,7 +532,7 @@ and the cells 17.5% of the core outside the macros.
      - 85.08 to 117.936
      - Write-word broadcast, request broadcast, crossbar chain
    * - East
-     - 422 to 504.522
+     - 422 to 504.52
      - full height
      - East register, race guard, sampler, coordinate unit, scan counters, AXI slave and
        registers. Table macros in the north-east corner.
@@ -707,8 +708,8 @@ Routing and the timing ECO take fourteen threads, every other stage eight.
    * - Clock tree
      - The clock structure of section Clock structure in place of the tree builder, tap trim,
        then the chains ordered by leaf clock net, slew and capacitance repair, and setup repair
-       of 300 iterations at most. Hold is then repaired in func120 at FF and then at SS, a
-       session each, with the kit's HB delay cells allowed.
+       of 300 iterations at most. Hold is then repaired in func120 at FF, in shift at FF and
+       in func120 at SS, a session each, with the kit's HB delay cells allowed.
      - ``flow/cts_setup.tcl``, ``flow/clock_structure.tcl``, ``flow/clock_trim.tcl``,
        ``flow/cts_repair.tcl``, ``flow/cts.mk``, ``flow/scan_reorder.tcl``,
        ``flow/hold_repair.tcl``
@@ -722,10 +723,13 @@ Routing and the timing ECO take fourteen threads, every other stage eight.
      - Eight iterations at most, no antenna repair after it.
      - ``flow/route.mk``
    * - Timing ECO
-     - Setup in func120 at SS by threshold-voltage swaps alone (every cell of every failing
-       path to SLVT, in rounds, up to 20% of the cells in SLVT), applied to the routed
-       database in a session without extraction. The hold round is left out by default.
-     - ``flow/eco.tcl``
+     - The routed database extracted (OpenRCX) in a session of its own; against that SPEF,
+       slew, capacitance and setup repair in func120 at SS, then hold repair in func120 and
+       in shift at FF, a session each, with the other cells held in place; the block routed
+       again from its guides; extracted again, then setup in func120 at SS by
+       threshold-voltage swaps alone (every cell of every failing path to SLVT, in rounds, up
+       to 20% of the cells in SLVT). No session that writes a database has extracted.
+     - ``flow/eco.tcl``, ``flow/eco_rounds.sh``
    * - Finishing
      - Fill, final report, GDS merge, and the hand-off views.
      - ``flow/views.mk``, ``scripts/write_views.tcl``

@@ -34,9 +34,11 @@ flow-place: flow-floorplan
 	$(ORFS) place
 	$(REUSE) record place
 
-# hold after the tree in sign-off's func120 constraints, the fast corner and then the slow one, a
-# session each. The macros have one timing view, so their paths to registers can miss hold at SS alone
-# (run r13: 849 endpoints at SS after routing).
+# hold after the tree in sign-off's func120 constraints at the fast corner, then in shift at the fast
+# corner, then in func120 at the slow one, a session each. The macros have one timing view, so their
+# paths to registers can miss hold at SS alone (run r13: 849 endpoints at SS after routing). func90
+# holds the same paths as func120 on the same tree. The shift pass, on r18's tree database, found 18
+# endpoints (-13.9 ps) and added 17 cells.
 HOLD_REPAIR = HOLD_ODB=$(FLOW_RESULTS)/4_cts.odb HOLD_ROOT=$(LSR_ROOT) \
               openroad -exit -no_init -threads 8 $(LSR_ROOT)/flow/hold_repair.tcl
 
@@ -45,6 +47,7 @@ flow-cts: flow-place
 	@if [ ! -f $(FLOW_RESULTS)/4_cts.hold -o $(FLOW_RESULTS)/4_cts.hold -ot $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 	  cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb && \
 	  HOLD_MODE=func120 HOLD_CORNER=fast $(HOLD_REPAIR) && \
+	  HOLD_MODE=shift HOLD_CORNER=fast $(HOLD_REPAIR) && \
 	  HOLD_MODE=func120 HOLD_CORNER=slow $(HOLD_REPAIR) && touch $(FLOW_RESULTS)/4_cts.hold; \
 	fi
 	$(REUSE) record cts
@@ -58,43 +61,34 @@ flow-route: flow-grt
 	$(ORFS) NUM_CORES=14 route
 	$(REUSE) record route
 
-# Timing ECO on the routed database (flow/eco.tcl): hold in func120 at the fast corner (buffers and
-# a detailed route), then setup in func120 at the slow corner (threshold-voltage swaps), each in a
-# session of its own. A round without violations leaves the database as it is. Where the detailed
-# route stops on nets that it left unconnected (DRT-0206), their wires are removed too and the round
-# runs again, three times at most. The routed database is kept as 5_route_pre_eco.odb, and the ECO
-# writes 5_route.odb, from which the finishing steps start.
-# ECO_HOLD=0 and ECO_SETUP=0 leave a round out; the run's record says so. The hold round is left out
-# by default: it has run only on the kit's small example block. The setup round makes its own
-# threshold-voltage swaps (repair_timing's swap crashed on run r13's routed database, signal 11 in
-# the global router's callback on dbInst::swapMaster); on that database it took setup at SS from
-# -137.7 to -100.5 ps (TNS -3.41 to -0.20 ns) with 574 swaps. Its swaps are applied to the routed
-# database in a session of their own, since the extraction drops the router's patch wires (run r15).
-ECO_HOLD ?= 0
-ECO_SETUP ?= 1
+# Timing ECO on the routed database (flow/eco.tcl, sessions in order by flow/eco_rounds.sh). The routed
+# database is extracted once; against that SPEF the repair rounds run, a session each, and the block is
+# then routed again from its guides; the swap round extracts again first.
+#   design,setup:slow:func120  slew and capacitance repair, then setup repair (sizing, buffering)
+#   hold:fast:func120          hold buffers in func120 (func90 holds the same paths)
+#   hold:fast:shift            hold buffers in shift
+#   hold:typical:func120, hold:typical:shift, hold:slow:shift
+#                              what hold misses remain at TT and SS (sign-off times all three corners;
+#                              on run r18's database the FF rounds left none by the SPEF's estimate)
+#   swap:slow:func120          threshold-voltage swaps on what setup paths still miss
+# After routing, run r18 still had slew over its limit at 329 pins at SS, hold misses of -23.4 ps in
+# func120 and -59.1 ps in shift at FF, and setup -65.9 ps at SS, which the repair after the tree, from
+# placement estimates, had not seen. The swap round's own swaps (repair_timing's swap crashed on run
+# r13's routed database, signal 11 in the global router's callback on dbInst::swapMaster) took setup at
+# SS from -101.2 to -65.9 ps on run r18's database. The routed database is kept as 5_route_pre_eco.odb,
+# and the ECO writes 5_route.odb, from which the finishing steps start. ECO_ROUNDS sets other rounds;
+# an empty list copies the routed database unchanged, and the run's record says so.
+ECO_ROUNDS ?= design,setup:slow:func120 hold:fast:func120 hold:fast:shift hold:typical:func120 \
+              hold:typical:shift hold:slow:shift swap:slow:func120
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
-ECO = ECO_ROOT=$(LSR_ROOT) ECO_REPORT=$(ECO_REPORTS) \
-      openroad -exit -no_init -threads 14 $(LSR_ROOT)/flow/eco.tcl
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/lsr/base
 
 flow-eco: flow-route
 	@if [ ! -f $(FLOW_RESULTS)/5_route.eco -o $(FLOW_RESULTS)/5_route.eco -ot $(FLOW_RESULTS)/5_3_fillcell.odb \
-	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/eco.tcl ]; then \
+	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/eco.tcl -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/eco_rounds.sh ]; then \
 	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
-	  rm -f $(ECO_REPORTS)/eco_extra_nets.txt && \
-	  if [ "$(ECO_HOLD)" = 0 ]; then cp $(FLOW_RESULTS)/5_route_pre_eco.odb $(FLOW_RESULTS)/5_route_eco_hold.odb; \
-	  else for attempt in 1 2 3; do \
-	    ECO_IN=$(FLOW_RESULTS)/5_route_pre_eco.odb ECO_OUT=$(FLOW_RESULTS)/5_route_eco_hold.odb \
-	      ECO_EXTRA_NETS=$(ECO_REPORTS)/eco_extra_nets.txt ECO_CORNER=fast ECO_MODE=func120 ECO_KIND=hold \
-	      $(ECO) > $(FLOW_WORK)/logs/asap7/lsr/base/5_4_eco_hold_$$attempt.log 2>&1 && break; \
-	    grep -E 'pin not visited|checkConnectivity break' $(FLOW_WORK)/logs/asap7/lsr/base/5_4_eco_hold_$$attempt.log \
-	      | sed -E 's/^Error: checkConnectivity break, net ([^ ]+).*/\1/; s/^Error: ([^ ]+) [0-9]+ pin not visited.*/\1/' \
-	      >> $(ECO_REPORTS)/eco_extra_nets.txt; \
-	    if [ $$attempt = 3 ] || ! grep -q 'DRT-0206' $(FLOW_WORK)/logs/asap7/lsr/base/5_4_eco_hold_$$attempt.log; then \
-	      echo "flow-eco: hold round failed (attempt $$attempt)"; exit 1; fi; \
-	  done; fi && \
-	  if [ "$(ECO_SETUP)" = 0 ]; then cp $(FLOW_RESULTS)/5_route_eco_hold.odb $(FLOW_RESULTS)/5_route.odb; \
-	  else ECO_IN=$(FLOW_RESULTS)/5_route_eco_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
-	    ECO_CORNER=slow ECO_MODE=func120 ECO_KIND=setup $(ECO) > $(FLOW_WORK)/logs/asap7/lsr/base/5_5_eco_setup.log 2>&1; fi && \
+	  ECO_TOOL="openroad -exit -no_init -threads 14" $(LSR_ROOT)/flow/eco_rounds.sh $(FLOW_RESULTS)/5_route_pre_eco.odb \
+	    $(FLOW_RESULTS)/5_route.odb $(ECO_REPORTS) $(ECO_LOGS) "$(ECO_ROUNDS)" && \
 	  touch $(FLOW_RESULTS)/5_route.eco; \
 	fi
 	$(REUSE) record eco

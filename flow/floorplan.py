@@ -100,8 +100,11 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
     core_height = snap(core_area / core_width, ROW_HEIGHT)
-    die_width = core_width + 2 * CORE_MARGIN
-    die_height = core_height + 2 * CORE_MARGIN
+    # The die is given to 10 nm, rounded down: the outline limit is the die of 504.52 x 203.04 um
+    # (102,438 um2), where core and margins alone would give 504.522 um (102,438.15 um2). The east
+    # margin is then 1.078 um.
+    die_width = math.floor(round((core_width + 2 * CORE_MARGIN) * 100, 6)) / 100
+    die_height = math.floor(round((core_height + 2 * CORE_MARGIN) * 100, 6)) / 100
     core_top = CORE_MARGIN + core_height
     core_right = CORE_MARGIN + core_width
 

@@ -29,10 +29,11 @@ STAGES = [
     ("place", ["flow/scan_stitch.tcl", "flow/supplies.tcl"]),
     ("cts", ["flow/cts.mk", "flow/cts_setup.tcl", "flow/clock_structure.tcl", "flow/clock_trim.tcl",
              "flow/cts_repair.tcl",
-             "flow/scan_reorder.tcl", "flow/hold_repair.tcl", "constraints/func120.sdc"]),
+             "flow/scan_reorder.tcl", "flow/hold_repair.tcl", "constraints/func120.sdc",
+             "constraints/shift.sdc"]),
     ("grt", ["flow/grt_layers.tcl", "flow/route.mk"]),
     ("route", []),
-    ("eco", ["flow/eco.tcl"]),
+    ("eco", ["flow/eco.tcl", "flow/eco_rounds.sh"]),
     ("final", []),
 ]
 
@@ -46,7 +47,7 @@ OUTPUTS = {
     "grt": ["5_1_*", "route.guide", "congestion*"],
     "route": ["5_2_*", "5_3_*", "maze.log", "5_route.odb", "5_route.sdc", "5_route_drc.rpt*",
               "drt_antennas.log"],
-    "eco": ["5_route_pre_eco.odb", "5_route_eco_hold.odb", "5_route.eco", "5_4_*", "5_5_*", "eco_*"],
+    "eco": ["5_route_pre_eco.odb", "5_route_eco_*", "5_route.eco", "5_4_*", "5_5_*", "eco_*"],
     "final": ["6_*"],
 }
 

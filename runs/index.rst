@@ -198,3 +198,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 9,917 cells, 45,410 macros
      - ``r18-clocks-pass.rst``
+   * - r19
+     - the ECO of this session on r18's routed database (scratch folder)
+     - GDS, sign-off of slack, electrical, clocks, drc, routing
+     - +2.5 (routed, after the swap round; -68.3 before it)
+     - 0
+     - -31.4 (shift -31.6)
+     - -
+     - 0 router violations; sign-off: drc, routing pass
+     - -
+     - ``r19-eco-on-r18.rst``

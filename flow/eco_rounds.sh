@@ -1,0 +1,76 @@
+#!/bin/bash
+# Runs the timing ECO (flow/eco.tcl) on the routed database, each session on the database that the
+# one before it wrote:
+#   1. extract the routed database (a SPEF; no database written);
+#   2. each repair round, STEPS:CORNER:MODE with STEPS a comma list of design, setup and hold, against
+#      that SPEF (new and resized cells legalized, touched nets given guides, not routed);
+#   3. if a repair round changed anything, route the block again from its guides and place fill;
+#   4. each swap round (swap:CORNER:MODE): extract again, then threshold-voltage swaps.
+# usage: eco_rounds.sh IN OUT REPORTS LOGS "ROUND ..."
+# env ECO_TOOL: the openroad command line with its thread count
+set -u
+in=$1; out=$2; reports=$3; logs=$4; rounds=$5
+: "${ECO_TOOL:?eco_rounds: ECO_TOOL is not set}"
+root=$(cd "$(dirname "$0")/.." && pwd)
+[ -s "$in" ] || { echo "eco_rounds: FAIL: no database $in"; exit 2; }
+mkdir -p "$reports" "$logs" "$(dirname "$out")"
+results=$(dirname "$out")
+
+# one session; its 'eco:' lines go to the output
+session() {
+  local log=$1; shift
+  env ECO_ROOT="$root" ECO_REPORT="$reports" "$@" $ECO_TOOL "$root/flow/eco.tcl" > "$log" 2>&1
+  local status=$?
+  grep '^eco: ' "$log"
+  if [ $status != 0 ]; then tail -20 "$log"; echo "eco_rounds: FAIL: $(basename "$log" .log)"; exit 1; fi
+}
+
+repairs=(); swaps=()
+for round in $rounds; do
+  IFS=: read -r steps corner mode <<< "$round"
+  [ -n "$steps" ] && [ -n "$corner" ] && [ -n "$mode" ] \
+    || { echo "eco_rounds: FAIL: round '$round' is not STEPS:CORNER:MODE"; exit 2; }
+  if [ "$steps" = swap ]; then swaps+=("$round"); else repairs+=("$round"); fi
+done
+
+current=$in
+changed=0
+if [ ${#repairs[@]} -gt 0 ]; then
+  IFS=: read -r steps corner mode <<< "${repairs[0]}"
+  spef=$reports/eco_routed.spef
+  session "$logs/5_4_eco_0_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
+    ECO_CORNER="$corner" ECO_MODE="$mode"
+  number=0
+  for round in "${repairs[@]}"; do
+    number=$((number + 1))
+    IFS=: read -r steps corner mode <<< "$round"
+    name=${number}_${steps//,/_}_${mode}_${corner}
+    next=$results/5_route_eco_$name.odb
+    session "$logs/5_4_eco_$name.log" ECO_KIND=repair ECO_STEPS="${steps//,/ }" ECO_IN="$current" \
+      ECO_OUT="$next" ECO_SPEF="$spef" ECO_CORNER="$corner" ECO_MODE="$mode"
+    grep -q 'database copied unchanged' "$logs/5_4_eco_$name.log" || changed=1
+    current=$next
+  done
+  if [ $changed = 1 ]; then
+    next=$results/5_route_eco_routed.odb
+    session "$logs/5_4_eco_route.log" ECO_KIND=route ECO_IN="$current" ECO_OUT="$next" \
+      ECO_CORNER="$corner" ECO_MODE="$mode"
+    grep -E 'DRT-0199|Number of violations' "$logs/5_4_eco_route.log" | tail -1
+    current=$next
+  fi
+fi
+number=0
+for round in "${swaps[@]}"; do
+  number=$((number + 1))
+  IFS=: read -r steps corner mode <<< "$round"
+  name=swap${number}_${mode}_${corner}
+  spef=$reports/eco_$name.spef
+  next=$results/5_route_eco_$name.odb
+  session "$logs/5_5_eco_${name}_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
+    ECO_CORNER="$corner" ECO_MODE="$mode"
+  session "$logs/5_5_eco_$name.log" ECO_KIND=setup ECO_IN="$current" ECO_OUT="$next" ECO_SPEF="$spef" \
+    ECO_CORNER="$corner" ECO_MODE="$mode"
+  current=$next
+done
+cp "$current" "$out"
+echo "eco_rounds: ${#repairs[@]} repair and ${#swaps[@]} swap rounds, written $out"
