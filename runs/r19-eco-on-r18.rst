@@ -67,9 +67,14 @@ Reading the misses
   result with its SPEF, reads -31.4 ps on the same path as sign-off, where it read +5.0 ps after
   its repair and before routing. Routing the block again moved the clock wires of channel 2's
   macro branch. Hold repair before that routing therefore gets a margin of 10 ps (was 5).
-- In shift the ECO's timer reads +3.0 ps at FF on the routed result where sign-off reads -31.6 ps.
-  The cause of that difference was not found in this session; it stays open in
-  ``signoff/pending``.
+- In shift the ECO's timer read +3.0 ps at FF on the routed result where sign-off read -31.6 ps.
+  Cause: shift holds ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose SE
+  is held at 1, so the flow's timer left every register and macro behind a clock gate untimed in
+  shift, while sign-off times them. A probe on r19's final database with sign-off's FF SPEF and
+  ``scan_en`` held at 0 instead (``test_mode`` still at 1) read ``-31.58`` ps on
+  ``coef_table.copy[1].table_macro.macro/wd_in[51]``, sign-off's worst path and figure. The hold
+  repair after the tree and the ECO's shift rounds are to hold ``scan_en`` at 0 in shift; that
+  change was found after run r20 had started, and no run has built it yet.
 - The slew buffers' own outputs (``wire36936`` and its neighbours) came out at 0.50 ns once
   routed, where the repair had timed them within 0.32 ns from placement. The slew repair now
   holds its estimate 30% under the limit (a trial of that setting on this result inserted 390
