@@ -49,10 +49,20 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_db $::env(ECO_IN)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-# the kit's delay cells, as in hold repair after the tree (flow/hold_repair.tcl)
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold repair alone, as after the tree
+# (flow/hold_repair.tcl). Allowed for the whole session, repair_design took HB1xp67 as its buffer
+# on long wires (run r20: wire38078, an HB1xp67, drove 48 fF at 0.80 ns of slew, and setup at SS
+# came to -669.1 ps before the swaps).
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_ROOT)/constraints/$::env(ECO_MODE).sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with shift's scan_en at 1 every
+# register and macro behind a clock gate goes untimed here, while sign-off times them (run r19: this
+# session read +3.0 ps at FF in shift where sign-off read -31.6 ps over 118 endpoints; with scan_en
+# held at 0 it reads sign-off's -31.58 ps on sign-off's worst path). In shift, scan_en is therefore
+# held at 0: test_mode still puts every register on scan_clk, and the scan inputs' hold arcs are timed
+# as well as the functional ones, as sign-off times them.
+if {$::env(ECO_MODE) eq "shift"} { set_case_analysis 0 [get_ports scan_en] }
 set_propagated_clock [all_clocks]
 
 proc eco_slack {label} {
@@ -206,14 +216,16 @@ global_route -start_incremental
 foreach step $steps {
   switch $step {
     design {
-      # The new buffers' nets are timed from placement until the block is routed again. On run r18's
-      # database a repair without margin took slew over its limit from 330 to 271 pins only, many of
-      # them on its own buffers' outputs once routed (0.50 ns where their estimate was within 0.32),
-      # so the estimate is held 30% under the limit.
-      repair_design -slew_margin 30 -cap_margin 20 -verbose
+      # without margin (run r20 held the estimate 30% under the limit with the delay cells allowed;
+      # which of the two made its buffers fail is not separated)
+      repair_design -verbose
     }
     setup { repair_timing -setup -skip_vt_swap -max_iterations 300 -verbose }
-    hold { repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose }
+    hold {
+      unset_dont_use $delay_cells
+      repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+      set_dont_use $delay_cells
+    }
   }
   eco_slack "after $step (parasitics of the nets it changed are estimates)"
 }

@@ -42,6 +42,13 @@ set lsr_before [llength [[ord::get_db_block] getInsts]]
 set ::clock_tree_built 1
 set mode $::env(HOLD_MODE)
 read_sdc $::env(HOLD_ROOT)/constraints/$mode.sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with shift's scan_en at 1 every
+# register and macro behind a clock gate goes untimed here, while sign-off times them (run r19: this
+# session read +3.0 ps at FF in shift where sign-off read -31.6 ps over 118 endpoints; with scan_en
+# held at 0 it reads sign-off's -31.58 ps on sign-off's worst path). In shift, scan_en is therefore
+# held at 0: test_mode still puts every register on scan_clk, and the scan inputs' hold arcs are timed
+# as well as the functional ones, as sign-off times them.
+if {$mode eq "shift"} { set_case_analysis 0 [get_ports scan_en] }
 estimate_parasitics -placement
 puts "hold_repair: $mode at $::env(HOLD_CORNER) before: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose

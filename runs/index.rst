@@ -208,3 +208,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, routing pass
      - -
      - ``r19-eco-on-r18.rst``
+   * - r20
+     - b3c8c85 (clean checkout, empty build folder)
+     - GDS, complete sign-off (SIGNOFF OPEN), own checks, views
+     - -327.4 (routed, after the ECO; -161.7 before it)
+     - -3.99
+     - -39.4 (shift -57.3)
+     - 20 track units after 10
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 10,050 cells, 45,410 macros
+     - ``r20-clean-build-with-the-new-eco.rst``
