@@ -82,7 +82,15 @@ swap round that follows the routing is the first to see them extracted. The bloc
 as a whole from its guides: rerouting only the nets that a repair touched and their neighbours
 stopped on run r18's database in the first detailed-routing iteration (DRT-1231, a pin without
 access point on a scan-enable net that the repair had not touched). Routing the block again
-changes the clock nets' wires too.
+changes the clock nets' wires too: in run r20 core skew rose from 93.5 ps (run r18, whose ECO
+left every wire in place) to 110.3 ps at SS, and the cfg insertion from 417.7 to 471.3 ps. Keeping
+the clock nets' wires through that reroute has not been tried.
+
+The kit's HB delay cells are allowed only around hold repair. Allowed for a whole repair session,
+``repair_design`` took HB1xp67 as its buffer on long wires (runs r19 and r20; in r20 slew came
+out over its limit at 998 pins and setup at -327.4 ps). The flow's timer leaves registers behind
+a clock gate untimed where the gate's SE is held at 1, as it is in shift, so the shift sessions
+hold ``scan_en`` at 0 (record r19). Neither change has yet been through a complete run.
 
 The swap round swaps cells itself, because ``repair_timing``'s swap crashed on run r13's routed
 database (OpenROAD signal 11 in the global router's callback on ``dbInst::swapMaster``). No

@@ -2,7 +2,7 @@ r20: clean build with the reworked ECO, SIGNOFF OPEN
 ====================================================
 
 Run r20 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit b3c8c85 with an
-empty build folder, without interruption (16:29 to about 19:05 UTC): synthesis to placement in 17
+empty build folder, without interruption (16:29 to 19:01 UTC): synthesis to placement in 17
 minutes, the tree step and hold repair in 5, global routing in 16, detailed routing in 27, the ECO
 in 40 (its reroute 23 min 48 s), finishing in 6, the complete sign-off in 26, then the own checks
 and the views. The layout picture of its final database is ``r20-final.png``.
