@@ -9,13 +9,12 @@ sit. Power enters on M8 and M9 straps that cover the block. The ports, registers
 outcome of every collision are given in the interface document, and the design in the
 specification.
 
-The block is not signed off. Run r15 (commit 1d4bae0, rebuilt from an empty build folder) was
-the last complete sign-off (SIGNOFF OPEN), with clock trees from the tree builder. Since then
-every clock is distributed by a designed structure (specification, section Clock structure).
-Its first build from a clean checkout, run r17, stopped in sign-off on instance and net names
-that the structure shared (since mended), so its routed figures are not quoted. Figures of the
-clock trees below come from run r16's tree database, and the port slacks, power and IR drop
-from run r15's routed database. Each names its run.
+The block is not signed off. Run r20 (commit b3c8c85, from a clean checkout and an empty build
+folder) is the last complete sign-off, SIGNOFF OPEN with slack and electrical open; every clock
+is distributed by a designed structure (specification, section Clock structure). Run r18 (commit
+5dc520b) is the better routed database for setup, slew and the clocks (README, section Targets
+and results). Figures below that name an older run (r15, r16) were not measured again on the
+structure; each names its run.
 
 The kit's SRAM views are typical only. The mode constraints derate the macros' cell delays by
 10% for this reason, and two kinds of figure rest on those views and are estimates: the timing
@@ -472,11 +471,15 @@ The block is not signed off. Every check that the sign-off leaves open stands in
 structure and the views are listed in the known weaknesses document (sections Clock structure,
 Hold, and Checks and views). These bear on the chip:
 
-- The insertion through the mux misses its limit on run r16's tree database (439.5 ps at SS,
-  limit 350 ps), and so does the insertion to the cfg registers (423.0 ps, limit 420 ps). The
-  chip's clock tree must balance against the block's arrivals, not against these limits.
-- The routed timing, port skew, clock slew, power and IR drop of the clock structure are not yet
-  available. The port slacks, power and IR drop above are run r15's, with the tree builder's
-  clocks.
+- The insertion through the mux misses its limit: 488.1 ps at SS in run r20 (480.2 ps in run
+  r18; limit 350 ps), and the insertion to the cfg registers 471.3 ps (417.7 ps in r18; limit
+  420 ps). The chip's clock tree must balance against the block's arrivals, not against these
+  limits.
+- Routed, the structure passes sign-off's clock slew, port skew and tree checks (runs r18 and
+  r20). The port slacks, power and IR drop figures above that name run r15 were not measured
+  again. In run r20's sign-off the output setup and output hold items passed in every mode and
+  corner, power (96.6 mW) and IR drop passed; input ports are timed within the setup and hold
+  items, where ``scan_in[12]`` misses hold in shift.
+- Setup, hold, slew and capacitance are open inside the block (``signoff/pending``).
 - Hold across the block's boundary must be timed flat, or with the views' margin (`Hand-off
   views`_).
