@@ -218,3 +218,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 10,050 cells, 45,410 macros
      - ``r20-clean-build-with-the-new-eco.rst``
+   * - r21
+     - the ECO of 20cc090 on r20's routed database (scratch folder)
+     - GDS, sign-off of slack, electrical, clocks, routing
+     - +6.4 (routed, after the swap round; -56.3 before it)
+     - 0
+     - -38.5 (shift -38.5, the same path)
+     - -
+     - 0 router violations; sign-off: routing passes
+     - -
+     - ``r21-mended-eco-on-r20.rst``

@@ -41,14 +41,14 @@ Figures of run r20 (commit b3c8c85) unless another run is named; r18 is commit 5
 | Bench runs on RTL | all pass | all pass | r20 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 20 of 20 (survivors in `doc/known_weaknesses.rst`) | r20 |
 | Line and branch coverage | 90% | passes | r20 |
-| Setup, routed, SS, func120 / func90 | 0 | -327.4 ps in func120 (45 endpoints; the ECO's HB1xp67 slew buffers). r18: -65.9 ps (4). r19 (the ECO without those buffers, on r18's database): met | r20, r18, r19 |
+| Setup, routed, SS, func120 / func90 | 0 | -327.4 ps in func120 (45 endpoints; the ECO's HB1xp67 slew buffers). r18: -65.9 ps (4). The mended ECO on r20's database: met at SS, TT and FF | r20, r18, r21 |
 | Hold, routed, SS / TT / FF, functional modes | 0 | met at SS; -5.1 ps at TT (1), -39.4 ps at FF (6). r18: -9.4 / -23.4 ps (27 at FF) | r20, r18 |
-| Hold, routed, shift | 0 | -68.3 / -58.7 / -57.3 ps at SS / TT / FF (32 at FF; r18: -59.1 ps, 177) | r20 |
+| Hold, routed, shift | 0 | -68.3 / -58.7 / -57.3 ps at SS / TT / FF (32 at FF; r18: -59.1 ps, 177). The mended ECO: met at SS, -2.2 ps at TT, -38.5 ps at FF (7) | r20, r21 |
 | Core insertion through the mux, SS | 350 ps | 488.1 ps at SS, 362.6 ps at FF (r18: 480.2 / 350.0 ps) | r20, r18 |
 | Insertion to the cfg registers, SS | 420 ps | 471.3 ps (r18: 417.7 ps, passed) | r20, r18 |
 | Core skew, every sink with macros | 80 ps | 110.3 ps at SS, 112.3 ps at FF (r18: 93.5 / 92.4 ps) | r20, r18 |
 | Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r20 |
-| Slew / capacitance | 0.32 ns / Liberty's | 998 pins over at SS, capacitance at 165 (r18: 329 pins, capacitance passed) | r20, r18 |
+| Slew / capacitance | 0.32 ns / Liberty's | 998 pins over at SS, capacitance at 165 (r18: 329 pins; the mended ECO: 125 pins, capacitance passes) | r20, r18, r21 |
 | SLVT share of cells | 25% at most | 10.77% | r20 |
 | Global routing | no overflow | 20 track units over after ten extra iterations, 1,993,486 um (r18: 2) | r20 |
 | Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r20 |
