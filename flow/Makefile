@@ -70,6 +70,12 @@ flow-route: flow-grt
 #   hold:typical:func120, hold:typical:shift, hold:slow:shift
 #                              what hold misses remain at TT and SS (sign-off times all three corners;
 #                              on run r18's database the FF rounds left none by the SPEF's estimate)
+#   design:slow:func120, hold:fast:func120, hold:fast:shift
+#                              slew again on the nets that the hold buffers load, and hold again on what
+#                              that repair speeds up (run r21: of the 126 pins over the slew limit at
+#                              SS after routing, 63 were on scan_en's tree and the rest on functional
+#                              nets, which the hold rounds after the first slew repair may have loaded;
+#                              the two causes are not separated)
 #   swap:slow:func120          threshold-voltage swaps on what setup paths still miss
 # After routing, run r18 still had slew over its limit at 329 pins at SS, hold misses of -23.4 ps in
 # func120 and -59.1 ps in shift at FF, and setup -65.9 ps at SS, which the repair after the tree, from
@@ -79,7 +85,8 @@ flow-route: flow-grt
 # and the ECO writes 5_route.odb, from which the finishing steps start. ECO_ROUNDS sets other rounds;
 # an empty list copies the routed database unchanged, and the run's record says so.
 ECO_ROUNDS ?= design,setup:slow:func120 hold:fast:func120 hold:fast:shift hold:typical:func120 \
-              hold:typical:shift hold:slow:shift swap:slow:func120
+              hold:typical:shift hold:slow:shift design:slow:func120 hold:fast:func120 hold:fast:shift \
+              swap:slow:func120
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/lsr/base
 

@@ -118,7 +118,36 @@ if {$::env(ECO_KIND) eq "route"} {
 }
 
 if {![file exists $::env(ECO_SPEF)]} { error "eco: no SPEF $::env(ECO_SPEF)" }
+# Every net first gets the placement estimate, so that the nets that a repair makes or changes in this
+# session are estimated (with no source of parasitics they would have none), then the SPEF's
+# parasitics replace the estimates of the nets that it holds.
+estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
+# Nets that an earlier repair session changed would keep the SPEF's parasitics of their old wires.
+# Run r21: the slow session buffered the load off store[1]'s write slot register held_data[195]
+# (from 28.1 fF to 4.2 fF), the fast hold session still read 28.1 fF from the SPEF and a hold slack of
+# +33.0 ps on its path into bank 2, and sign-off read -38.5 ps there. ECO_STALE lists those nets
+# (written by each repair session); they get the placement estimate again.
+set stale_nets {}
+if {$::env(ECO_KIND) eq "repair"} {
+  if {![info exists ::env(ECO_STALE)]} { error "eco: ECO_STALE is not set" }
+  if {![file exists $::env(ECO_STALE)]} { error "eco: no list of changed nets $::env(ECO_STALE)" }
+  set handle [open $::env(ECO_STALE)]
+  set stale_nets [split [string trim [read $handle]] "\n"]
+  close $handle
+  set estimated 0
+  set gone 0
+  foreach name [lsort -unique $stale_nets] {
+    if {$name eq ""} { continue }
+    set net [get_nets -quiet $name]
+    # a net that a later session removed is no longer there
+    if {[llength $net] != 1} { incr gone; continue }
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  sta::delays_invalid
+  puts "eco: $estimated nets changed by earlier sessions given the placement estimate again, $gone no longer there"
+}
 eco_slack before
 
 # Setup: threshold-voltage swaps alone. The flavors of a cell share their outline and pins, so the
@@ -217,8 +246,14 @@ foreach step $steps {
   switch $step {
     design {
       # without margin (run r20 held the estimate 30% under the limit with the delay cells allowed;
-      # which of the two made its buffers fail is not separated)
+      # which of the two made its buffers fail is not separated). The scan-enable tree is held constant
+      # in every mode, and repair_design left its nets over the slew limit under that case analysis, while
+      # sign-off measures them (run r21: 63 of the 126 pins over the slew limit at SS in func120 were
+      # on scan_en's tree), so its case analysis is lifted for the repair.
+      unset_case_analysis [get_ports scan_en]
       repair_design -verbose
+      # held at 0 again, in shift as well (see above)
+      set_case_analysis 0 [get_ports scan_en]
     }
     setup { repair_timing -setup -skip_vt_swap -max_iterations 300 -verbose }
     hold {
@@ -263,16 +298,21 @@ check_placement -verbose
 # nets whose pins changed or moved lose their wires; the incremental global route gives them guides
 set added 0
 set touched 0
+set changed_nets {}
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if {![dict exists $before $name]} { incr added; continue }
+  if {![dict exists $before $name]} { incr added; lappend changed_nets $name; continue }
   if {[dict get $before $name] ne [net_signature $net]} {
+    lappend changed_nets $name
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr touched
   }
 }
 puts "eco: $added new nets, $touched nets with changed pins left without wires"
+set handle [open $::env(ECO_STALE) a]
+foreach name $changed_nets { puts $handle $name }
+close $handle
 source $::env(ECO_ROOT)/flow/supplies.tcl
 global_route -end_incremental
 write_db $::env(ECO_OUT)

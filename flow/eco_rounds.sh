@@ -3,7 +3,8 @@
 # one before it wrote:
 #   1. extract the routed database (a SPEF; no database written);
 #   2. each repair round, STEPS:CORNER:MODE with STEPS a comma list of design, setup and hold, against
-#      that SPEF (new and resized cells legalized, touched nets given guides, not routed);
+#      that SPEF (new and resized cells legalized, touched nets given guides, not routed); nets that an
+#      earlier round changed are estimated, not read from the SPEF;
 #   3. if a repair round changed anything, route the block again from its guides and place fill;
 #   4. each swap round (swap:CORNER:MODE): extract again, then threshold-voltage swaps.
 # usage: eco_rounds.sh IN OUT REPORTS LOGS "ROUND ..."
@@ -40,6 +41,10 @@ if [ ${#repairs[@]} -gt 0 ]; then
   spef=$reports/eco_routed.spef
   session "$logs/5_4_eco_0_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
     ECO_CORNER="$corner" ECO_MODE="$mode"
+  # the nets that each repair session changes; later sessions estimate them instead of reading the
+  # SPEF's parasitics of their old wires
+  stale=$reports/eco_changed_nets.txt
+  : > "$stale"
   number=0
   for round in "${repairs[@]}"; do
     number=$((number + 1))
@@ -47,7 +52,7 @@ if [ ${#repairs[@]} -gt 0 ]; then
     name=${number}_${steps//,/_}_${mode}_${corner}
     next=$results/5_route_eco_$name.odb
     session "$logs/5_4_eco_$name.log" ECO_KIND=repair ECO_STEPS="${steps//,/ }" ECO_IN="$current" \
-      ECO_OUT="$next" ECO_SPEF="$spef" ECO_CORNER="$corner" ECO_MODE="$mode"
+      ECO_OUT="$next" ECO_SPEF="$spef" ECO_STALE="$stale" ECO_CORNER="$corner" ECO_MODE="$mode"
     grep -q 'database copied unchanged' "$logs/5_4_eco_$name.log" || changed=1
     current=$next
   done
