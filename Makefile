@@ -6,10 +6,10 @@ PLACED = $(RESULTS)/3_place.odb
 include flow/Makefile
 
 .PHONY: final-clock-check check flow-gate model-test bench place early placed-check floorplan-check signoff vectors \
-        clock-check clock-cases four-state scan-shift layout-image views
+        clock-check clock-cases spef-cases four-state scan-shift layout-image views
 
 # continuous integration
-check: model-test bench flow-gate
+check: model-test spef-cases bench flow-gate
 
 flow-gate: place placed-check floorplan-check early
 
@@ -56,6 +56,9 @@ final-clock-check-%:
 
 clock-cases:
 	bash tests/check_clocks_cases.sh
+
+spef-cases:
+	bash tests/spef_drop_nets_cases.sh
 
 four-state:
 	$(PYTHON) scripts/four_state_sim.py --netlist $(RESULTS)/6_final.v --out build/checks/four_state

@@ -8,8 +8,8 @@
 #   wires, and runs repair_design (slew, capacitance), repair_timing -setup or repair_timing -hold
 #   against one of sign-off's modes at one corner. New and resized cells are legalized with every
 #   other cell held in place, the nets whose pins changed lose their wires, and the incremental
-#   global route gives them guides. Nets that an earlier repair session changed keep that SPEF's
-#   parasitics of their old wires (or none) until the route session.
+#   global route gives them guides. Nets that an earlier repair session changed are left out of
+#   the SPEF that the session reads (ECO_STALE), so they are timed without wires until the route session.
 # - route: removes every signal wire and routes the block again from its guides, then places fill.
 #   Rerouting only the touched nets and their neighbours stopped in detailed routing on run r18's
 #   database (DRT-1231, a scan-enable pin without access point, 60% into the first iteration).
@@ -118,36 +118,16 @@ if {$::env(ECO_KIND) eq "route"} {
 }
 
 if {![file exists $::env(ECO_SPEF)]} { error "eco: no SPEF $::env(ECO_SPEF)" }
-# Every net first gets the placement estimate, so that the nets that a repair makes or changes in this
-# session are estimated (with no source of parasitics they would have none), then the SPEF's
-# parasitics replace the estimates of the nets that it holds.
-estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
-# Nets that an earlier repair session changed would keep the SPEF's parasitics of their old wires.
-# Run r21: the slow session buffered the load off store[1]'s write slot register held_data[195]
-# (from 28.1 fF to 4.2 fF), the fast hold session still read 28.1 fF from the SPEF and a hold slack of
-# +33.0 ps on its path into bank 2, and sign-off read -38.5 ps there. ECO_STALE lists those nets
-# (written by each repair session); they get the placement estimate again.
-set stale_nets {}
-if {$::env(ECO_KIND) eq "repair"} {
-  if {![info exists ::env(ECO_STALE)]} { error "eco: ECO_STALE is not set" }
-  if {![file exists $::env(ECO_STALE)]} { error "eco: no list of changed nets $::env(ECO_STALE)" }
-  set handle [open $::env(ECO_STALE)]
-  set stale_nets [split [string trim [read $handle]] "\n"]
-  close $handle
-  set estimated 0
-  set gone 0
-  foreach name [lsort -unique $stale_nets] {
-    if {$name eq ""} { continue }
-    set net [get_nets -quiet $name]
-    # a net that a later session removed is no longer there
-    if {[llength $net] != 1} { incr gone; continue }
-    est::estimate_parasitic_net $net
-    incr estimated
-  }
-  sta::delays_invalid
-  puts "eco: $estimated nets changed by earlier sessions given the placement estimate again, $gone no longer there"
-}
+# In repair sessions, ECO_SPEF is the extraction's SPEF without the nets that earlier repair sessions
+# changed (flow/spef_drop_nets.py; ECO_STALE lists them, and this session adds its own): kept, they
+# would carry the parasitics of their old wires (run r21: the slow session buffered the load off
+# store[1]'s write slot register held_data[195], from 28.1 fF to 4.2 fF, the fast hold session still
+# read 28.1 fF and a hold slack of +33.0 ps on its path into bank 2, and sign-off read -38.5 ps there).
+# A trial that instead gave every net the placement estimate first, so that the changed nets could be
+# estimated again, stopped in repair_timing in the incremental global router (GRT-0703, on r20's
+# routed database); the cause was not looked into further.
+if {$::env(ECO_KIND) eq "repair" && ![info exists ::env(ECO_STALE)]} { error "eco: ECO_STALE is not set" }
 eco_slack before
 
 # Setup: threshold-voltage swaps alone. The flavors of a cell share their outline and pins, so the

@@ -4,7 +4,7 @@
 #   1. extract the routed database (a SPEF; no database written);
 #   2. each repair round, STEPS:CORNER:MODE with STEPS a comma list of design, setup and hold, against
 #      that SPEF (new and resized cells legalized, touched nets given guides, not routed); nets that an
-#      earlier round changed are estimated, not read from the SPEF;
+#      earlier round changed are left out of the SPEF (flow/spef_drop_nets.py);
 #   3. if a repair round changed anything, route the block again from its guides and place fill;
 #   4. each swap round (swap:CORNER:MODE): extract again, then threshold-voltage swaps.
 # usage: eco_rounds.sh IN OUT REPORTS LOGS "ROUND ..."
@@ -41,8 +41,8 @@ if [ ${#repairs[@]} -gt 0 ]; then
   spef=$reports/eco_routed.spef
   session "$logs/5_4_eco_0_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
     ECO_CORNER="$corner" ECO_MODE="$mode"
-  # the nets that each repair session changes; later sessions estimate them instead of reading the
-  # SPEF's parasitics of their old wires
+  # the nets that each repair session changes; later sessions read the SPEF without them, instead of
+  # the parasitics of their old wires
   stale=$reports/eco_changed_nets.txt
   : > "$stale"
   number=0
@@ -51,8 +51,11 @@ if [ ${#repairs[@]} -gt 0 ]; then
     IFS=: read -r steps corner mode <<< "$round"
     name=${number}_${steps//,/_}_${mode}_${corner}
     next=$results/5_route_eco_$name.odb
+    # the SPEF without the nets that earlier rounds changed
+    python3 "$root/flow/spef_drop_nets.py" --spef "$spef" --nets "$stale" --out "$reports/eco_round.spef" \
+      || { echo "eco_rounds: FAIL: SPEF for round $name"; exit 1; }
     session "$logs/5_4_eco_$name.log" ECO_KIND=repair ECO_STEPS="${steps//,/ }" ECO_IN="$current" \
-      ECO_OUT="$next" ECO_SPEF="$spef" ECO_STALE="$stale" ECO_CORNER="$corner" ECO_MODE="$mode"
+      ECO_OUT="$next" ECO_SPEF="$reports/eco_round.spef" ECO_STALE="$stale" ECO_CORNER="$corner" ECO_MODE="$mode"
     grep -q 'database copied unchanged' "$logs/5_4_eco_$name.log" || changed=1
     current=$next
   done

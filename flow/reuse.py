@@ -33,7 +33,7 @@ STAGES = [
              "constraints/shift.sdc"]),
     ("grt", ["flow/grt_layers.tcl", "flow/route.mk"]),
     ("route", []),
-    ("eco", ["flow/eco.tcl", "flow/eco_rounds.sh"]),
+    ("eco", ["flow/eco.tcl", "flow/eco_rounds.sh", "flow/spef_drop_nets.py"]),
     ("final", []),
 ]
 

@@ -98,7 +98,7 @@ with pytest. `.ci/run` installs what the machine lacks.
 
     make check
 
-It runs the model's unit tests, `signoff run signoff/lsr.toml --only
+It runs the model's unit tests, the cases of `flow/spef_drop_nets.py` (`tests/spef_drop_nets_cases.sh`), `signoff run signoff/lsr.toml --only
 lock,design,bench,coverage,mutants`, and the flow gate: the flow from synthesis through
 placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin on its net),
 `scripts/check_floorplan.py` on the placed database and on its failing case, and `signoff run
