@@ -54,9 +54,13 @@ Its own weaknesses:
 Hold
 ----
 
-The flow repairs hold in func120 only, after the tree at FF and then at SS. A pass in shift
-constraints buffered the cfg registers' functional inputs, which shift mode does not use (run
-r08). Shift mode and func90 are not repaired.
+After the tree, ``flow/hold_repair.tcl`` repairs hold in func120 at FF, in shift at FF and in
+func120 at SS, and the ECO repairs func120 and shift at FF, TT and SS on the routed database.
+func90 gets no session of its own: behind the mux its registers, paths and tree are func120's,
+reached through the other source gate and at a longer period, which hold does not depend on;
+sign-off times it. The shift sessions hold ``scan_en`` at 0 (see
+Timing ECO); a pass with ``scan_en`` free (run r08) had buffered the cfg registers' functional
+inputs, which shift does not use.
 
 Routing
 -------
@@ -75,22 +79,40 @@ Timing ECO
 ----------
 
 The ECO (``flow/eco.tcl``, ``flow/eco_rounds.sh``) repairs against one SPEF extracted from the
-routed database before its first repair. A repair session after the first sees the nets that an
-earlier session changed with that SPEF's parasitics of their old wires, or with none, so its
-slack figures for those nets are estimates until the block is routed and extracted again; the
-swap round that follows the routing is the first to see them extracted. The block is routed again
-as a whole from its guides: rerouting only the nets that a repair touched and their neighbours
-stopped on run r18's database in the first detailed-routing iteration (DRT-1231, a pin without
-access point on a scan-enable net that the repair had not touched). Routing the block again
-changes the clock nets' wires too: in run r20 core skew rose from 93.5 ps (run r18, whose ECO
-left every wire in place) to 110.3 ps at SS, and the cfg insertion from 417.7 to 471.3 ps. Keeping
-the clock nets' wires through that reroute has not been tried.
+routed database before its first repair. Each later repair session reads that SPEF without the
+nets that earlier sessions changed (``flow/spef_drop_nets.py``), so those nets, like the ones that
+the session itself makes, are timed without wires until the block is routed and extracted again:
+pessimistic for hold and optimistic for setup. Before this, a changed net kept the parasitics of
+its old wire (run r21: 28.1 fF read where 4.2 fF remained, hold +33.0 ps by the ECO's timer and
+-38.5 ps in sign-off on the same path). Giving every net the placement estimate instead stopped
+``repair_timing`` in the incremental global router (GRT-0703) on r20's routed database. The ECO's
+extraction sets no resistance on the via layers, while sign-off's extraction gives each cut the
+platform's value (17.2 ohm on V1 to V3), so the ECO's timer reads the routed wires slightly faster
+than sign-off does.
+
+The block is routed again as a whole from its guides: rerouting only the nets that a repair
+touched and their neighbours stopped on run r18's database in the first detailed-routing iteration
+(DRT-1231, a pin without access point on a scan-enable net that the repair had not touched).
+Routing the block again changes the clock nets' wires too: in run r20 core skew rose from 93.5 ps
+(run r18, whose ECO left every wire in place) to 110.3 ps at SS, and the cfg insertion from 417.7
+to 471.3 ps. Keeping the clock nets' wires through that reroute has not been tried, and no repair
+follows the reroute except the threshold-voltage swaps.
+
+Slew after routing: ``repair_design`` with the SPEF leaves long two-pin nets whose routed wires run
+on M2 and M3 (46 ohm/um on M2 in the platform's estimate) over the limit at their loads; that it
+judges wire length from pin positions and the average signal-wire resistance is likely but was not
+confirmed (on r20's database after the first session:
+``place33682/A`` at 506 ps behind a BUFx3 182 um away, ``wire308/A`` at 418 ps behind a BUFx12f
+172 um away). Lifting ``scan_en``'s case analysis for the repair did not repair its tree's slew
+(``wire34449/A`` still 407.9 ps). ``repair_design -max_wire_length 120`` on the same database
+inserted 1,421 buffers, left 106 pins over the limit by the ECO's timer, and its session had not
+finished its legalization and incremental global route after 25 minutes; it is not in the flow.
 
 The kit's HB delay cells are allowed only around hold repair. Allowed for a whole repair session,
 ``repair_design`` took HB1xp67 as its buffer on long wires (runs r19 and r20; in r20 slew came
 out over its limit at 998 pins and setup at -327.4 ps). The flow's timer leaves registers behind
 a clock gate untimed where the gate's SE is held at 1, as it is in shift, so the shift sessions
-hold ``scan_en`` at 0 (record r19). Neither change has yet been through a complete run.
+hold ``scan_en`` at 0 (record r19).
 
 The swap round swaps cells itself, because ``repair_timing``'s swap crashed on run r13's routed
 database (OpenROAD signal 11 in the global router's callback on ``dbInst::swapMaster``). No

@@ -103,7 +103,7 @@ lock,design,bench,coverage,mutants`, and the flow gate: the flow from synthesis 
 placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin on its net),
 `scripts/check_floorplan.py` on the placed database and on its failing case, and `signoff run
 --early` on the placed database. What is not met stands in `signoff/pending`, so the verdicts
-are SIGNOFF OPEN or PARTIAL. CI's last landing ran it in 858 s.
+are SIGNOFF OPEN or PARTIAL. CI's last landing took 1,539 s with its installs.
 
 `make signoff` rebuilds the flow to GDS from the committed files, runs the complete sign-off and
 then the project's own checks (2 h 32 min in all at fifteen cores, run r20): the clock structure on the
