@@ -105,8 +105,8 @@ confirmed (on r20's database after the first session:
 ``place33682/A`` at 506 ps behind a BUFx3 182 um away, ``wire308/A`` at 418 ps behind a BUFx12f
 172 um away). Lifting ``scan_en``'s case analysis for the repair did not repair its tree's slew
 (``wire34449/A`` still 407.9 ps). ``repair_design -max_wire_length 120`` on the same database
-inserted 1,421 buffers, left 106 pins over the limit by the ECO's timer, and its session had not
-finished its legalization and incremental global route after 25 minutes; it is not in the flow.
+inserted 1,421 buffers, left 106 pins over the limit by the ECO's timer, and its incremental global
+route had not finished when the session was stopped at 25 minutes; it is not in the flow.
 
 The kit's HB delay cells are allowed only around hold repair. Allowed for a whole repair session,
 ``repair_design`` took HB1xp67 as its buffer on long wires (runs r19 and r20; in r20 slew came

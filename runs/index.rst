@@ -228,3 +228,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: routing passes
      - -
      - ``r21-mended-eco-on-r20.rst``
+   * - r22
+     - the ECO of 949750c on r20's routed database (scratch folder)
+     - GDS, sign-off of slack, electrical, clocks, routing; own clock check
+     - +5.9 (routed, after the swap round; -60.0 before it)
+     - 0
+     - -8.5 (shift -8.5, the same path)
+     - -
+     - 0 router violations; sign-off: routing passes
+     - -
+     - ``r22-eco-without-stale-parasitics.rst``
