@@ -9,10 +9,10 @@ sit. Power enters on M8 and M9 straps that cover the block. The ports, registers
 outcome of every collision are given in the interface document, and the design in the
 specification.
 
-The block is not signed off. Run r20 (commit b3c8c85, from a clean checkout and an empty build
-folder) is the last complete sign-off, SIGNOFF OPEN with slack and electrical open; every clock
-is distributed by a designed structure (specification, section Clock structure). Run r18 (commit
-5dc520b) is the better routed database for setup, slew and the clocks (README, section Targets
+The block is not signed off. Run r23 (commit 949750c, from a clean checkout and an empty build
+folder) is release 1.0 and the last complete sign-off, SIGNOFF OPEN with slack and electrical
+open; every clock is distributed by a designed structure (specification, section Clock
+structure). Run r18 (commit 5dc520b) had lower skew and cfg insertion (README, section Targets
 and results). Figures below that name an older run (r15, r16) were not measured again on the
 structure; each names its run.
 
@@ -459,9 +459,10 @@ shift simulation on run r15's final netlist shifted a pattern through all 16 cha
 In shift, the core and cfg registers take ``scan_clk`` through the same root and trunk, so
 their port registers lie within the cfg clock's lead over the core (about 90 ps at SS, where
 the divider's flop is bypassed) of each other. The link registers take it through the two
-repeaters and the link tap. Shift hold is not repaired by the flow, and shift timing is still
-open. Run r17 read shift hold -55.1 ps at SS (5 endpoints, ``scan_in[7]``) on parasitics that
-lacked 291 of the structure's nets, so that figure is an indication only.
+repeaters and the link tap. The flow repairs shift hold after the tree and in its ECO; run r23
+meets shift setup at every corner and shift hold at SS and TT, and misses shift hold at FF by
+12.1 ps (17 endpoints, host inputs to the cfg registers; open items below). The shift simulation
+of run r23's final netlist shifted all 16 chains as described (777 cycles).
 
 Open items
 ----------
@@ -471,15 +472,17 @@ The block is not signed off. Every check that the sign-off leaves open stands in
 structure and the views are listed in the known weaknesses document (sections Clock structure,
 Hold, and Checks and views). These bear on the chip:
 
-- The insertion through the mux misses its limit: 488.1 ps at SS in run r20 (480.2 ps in run
-  r18; limit 350 ps), and the insertion to the cfg registers 471.3 ps (417.7 ps in r18; limit
+- The insertion through the mux misses its limit: 490.9 ps at SS in run r23 (480.2 ps in run
+  r18; limit 350 ps), and the insertion to the cfg registers 497.0 ps (417.7 ps in r18; limit
   420 ps). The chip's clock tree must balance against the block's arrivals, not against these
   limits.
-- Routed, the structure passes sign-off's clock slew, port skew and tree checks (runs r18 and
-  r20). The port slacks, power and IR drop figures above that name run r15 were not measured
-  again. In run r20's sign-off the output setup and output hold items passed in every mode and
-  corner, power (96.6 mW) and IR drop passed; input ports are timed within the setup and hold
-  items, where ``scan_in[12]`` misses hold in shift.
-- Setup, hold, slew and capacitance are open inside the block (``signoff/pending``).
+- Routed, the structure passes sign-off's clock slew, port skew and tree checks (runs r18, r20
+  and r23). The port slacks, power and IR drop figures above that name run r15 were not measured
+  again. In run r23's sign-off the output setup and output hold items passed in every mode and
+  corner, power (96.5 mW) and IR drop passed; input ports are timed within the setup and hold
+  items, where the host inputs ``s_axi_wdata`` and ``s_axi_wstrb`` miss hold in shift at FF by up
+  to 12.1 ps against the cfg registers.
+- Slew (92 pins at SS) and one capacitance pin are open inside the block; setup and the
+  functional modes' hold are met at every corner (``signoff/pending``).
 - Hold across the block's boundary must be timed flat, or with the views' margin (`Hand-off
   views`_).

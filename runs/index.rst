@@ -238,3 +238,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: routing passes
      - -
      - ``r22-eco-without-stale-parasitics.rst``
+   * - r23
+     - 949750c (clean checkout, empty build folder; release 1.0)
+     - GDS, complete sign-off (SIGNOFF OPEN), own checks, views
+     - +2.0 (routed, after the swap round; -62.8 before it)
+     - 0
+     - met (shift -12.1)
+     - 27 track units after the extra iterations
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 10,032 cells, 45,410 macros
+     - ``r23-release-run.rst``
