@@ -90,13 +90,22 @@ extraction sets no resistance on the via layers, while sign-off's extraction giv
 platform's value (17.2 ohm on V1 to V3), so the ECO's timer reads the routed wires slightly faster
 than sign-off does.
 
+Up to release 1.0 the ECO's sessions and the hold repair after the tree read their SDC before any
+parasitics. The SDC places the port budgets at the clock's mean arrival (``at_mean_arrival``) as it
+is read, so their budgets differed from sign-off's, which reads its SPEF first (run r23: 270.0 ps
+against 245.6 ps for the host inputs in shift, and a hold miss of -12.1 ps at FF that the ECO read
+as met). Both now read parasitics first; no complete run has used that yet.
+
 The block is routed again as a whole from its guides: rerouting only the nets that a repair
 touched and their neighbours stopped on run r18's database in the first detailed-routing iteration
 (DRT-1231, a pin without access point on a scan-enable net that the repair had not touched).
 Routing the block again changes the clock nets' wires too: in run r20 core skew rose from 93.5 ps
 (run r18, whose ECO left every wire in place) to 110.3 ps at SS, and the cfg insertion from 417.7
 to 471.3 ps. Keeping the clock nets' wires through that reroute has not been tried, and no repair
-follows the reroute except the threshold-voltage swaps.
+follows the reroute except the threshold-voltage swaps. A hold round after the reroute, with a
+detailed route of the changed nets and of the 384 scan-enable nets alone (rerouting the changed
+nets alone stopped on DRT-1231 at a scan-enable pin), closed the functional modes' hold on r22's
+database in a probe (record r24); it is not yet a stage of the flow.
 
 Slew after routing: ``repair_design`` with the SPEF leaves long two-pin nets whose routed wires run
 on M2 and M3 (46 ohm/um on M2 in the platform's estimate) over the limit at their loads; that it

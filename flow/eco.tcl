@@ -55,6 +55,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # came to -669.1 ps before the swaps).
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set ::clock_tree_built 1
+# The SDC places the port budgets at the clock's mean arrival (at_mean_arrival), measured when it is
+# read, so the SPEF is read first, as sign-off reads it (run r23: read without parasitics, the shift
+# inputs' budget came to 270.0 ps where sign-off's was 245.6 ps, and the ECO's shift session read
+# +8.5 ps of hold where sign-off read -12.1 ps on s_axi_wdata[22]).
+if {$::env(ECO_KIND) in {repair setup}} {
+  if {![file exists $::env(ECO_SPEF)]} { error "eco: no SPEF $::env(ECO_SPEF)" }
+  read_spef $::env(ECO_SPEF)
+}
 read_sdc $::env(ECO_ROOT)/constraints/$::env(ECO_MODE).sdc
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with shift's scan_en at 1 every
 # register and macro behind a clock gate goes untimed here, while sign-off times them (run r19: this
@@ -117,8 +125,7 @@ if {$::env(ECO_KIND) eq "route"} {
   exit
 }
 
-if {![file exists $::env(ECO_SPEF)]} { error "eco: no SPEF $::env(ECO_SPEF)" }
-read_spef $::env(ECO_SPEF)
+# (the SPEF was read ahead of the SDC)
 # In repair sessions, ECO_SPEF is the extraction's SPEF without the nets that earlier repair sessions
 # changed (flow/spef_drop_nets.py; ECO_STALE lists them, and this session adds its own): kept, they
 # would carry the parasitics of their old wires (run r21: the slow session buffered the load off

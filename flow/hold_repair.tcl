@@ -41,6 +41,11 @@ set lsr_before [llength [[ord::get_db_block] getInsts]]
 
 set ::clock_tree_built 1
 set mode $::env(HOLD_MODE)
+# The SDC places the port budgets at the clock's mean arrival (at_mean_arrival), measured when it is
+# read; sign-off reads its parasitics first, so the estimate comes ahead of the SDC here too, and again
+# after it, once the clock nets are known (run r23: the ECO, reading its SDC without parasitics, put
+# the shift inputs' budget at 270.0 ps where sign-off put it at 245.6 ps).
+estimate_parasitics -placement
 read_sdc $::env(HOLD_ROOT)/constraints/$mode.sdc
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with shift's scan_en at 1 every
 # register and macro behind a clock gate goes untimed here, while sign-off times them (run r19: this

@@ -248,3 +248,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 10,032 cells, 45,410 macros
      - ``r23-release-run.rst``
+   * - r24
+     - probe scripts on r22's ECO result: a hold round after the reroute (scratch folder)
+     - GDS, sign-off of slack, electrical, routing, drc
+     - met in sign-off
+     - 0
+     - met (shift -3.7, not repaired in this probe)
+     - -
+     - 0 router violations; sign-off: drc, routing pass
+     - -
+     - ``r24-hold-round-after-the-reroute.rst``
