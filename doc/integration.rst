@@ -88,8 +88,11 @@ setup and a hold limit on two ports of each input interface, the latest and earl
 two ports of each output interface, in each mode at SS and FF), the views' input setup limits
 come out up to 29.3 ps optimistic (shift at SS; 19.6 ps in func120), their input hold limits up to
 29.2 ps optimistic, the earliest output arrivals up to 34.0 ps late (func90 at SS) and the latest
-within 8.7 ps. Hold across the block's boundary must therefore be timed flat with ``lsr.v`` and
-``lsr.spef``, or with 35 ps of margin added.
+within 8.7 ps. On run r23's final database (release 1.0, the same comparison, 96 port figures) the
+input setup limits come out at most 1.8 ps optimistic, the input hold limits up to 28.5 ps
+optimistic (``scan_in[5]``, shift at SS), the earliest output arrivals up to 33.0 ps late
+(``s_axi_rdata[12]``, func90 at SS) and the latest from 1.8 ps early to 8.5 ps late. Hold across the block's boundary
+must therefore be timed flat with ``lsr.v`` and ``lsr.spef``, or with 35 ps of margin added.
 
 Clocks
 ------

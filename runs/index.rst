@@ -258,3 +258,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, routing pass
      - -
      - ``r24-hold-round-after-the-reroute.rst``
+   * - r25
+     - probe scripts and the ECO of 0a5a058 on r23's ECO result (scratch folder)
+     - hold repair in func120 and shift at FF; partial detailed route stopped (DRT-1231)
+     - -
+     - -
+     - -15.8 in shift by the ECO's timer with the SPEF read first (sign-off on r23: -12.1)
+     - -
+     - -
+     - -
+     - ``r25-hold-round-after-r23.rst``

@@ -75,7 +75,10 @@ run:
   the selected source.
 - Views: written by ``make views`` into ``build/views/``: GDS, LEF, netlist, SPEF, the three
   modes' SDC, Liberty for func120, func90 and shift at SS and at FF (each in a session of its
-  own), pin order and scan chains. ``make views-compare`` was not run on this database.
+  own), pin order and scan chains. ``make views-compare``, run on this build after the
+  run (00:17 to 00:26 UTC): input setup limits at most 1.8 ps optimistic, input hold limits up to
+  28.5 ps optimistic (``scan_in[5]``, shift at SS), earliest output arrivals up to 33.0 ps late
+  (``s_axi_rdata[12]``, func90 at SS), latest arrivals from 1.8 ps early to 8.5 ps late (96 port figures).
 
 ``make signoff`` ends with status 2: its own checks run with ``make -k``, and the clock check
 fails on skew and insertion as above.

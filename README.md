@@ -56,7 +56,7 @@ Figures of run r23 (commit 949750c) unless another run is named; r18 is commit 5
 | Power | | 96.6 mW, passes its limit (estimate) | r23 |
 | Four-state simulation after reset | no unknown control output | every control output known after reset | r23 |
 | Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r23 |
-| Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; r18's views timed against the block (`make views-compare`): up to 35 ps optimistic for hold across the boundary | r23, r18 |
+| Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; timed against the block (`make views-compare`): up to 28.5 ps optimistic for input hold and 33.0 ps for output hold across the boundary, so 35 ps of margin or flat timing | r23 |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: slack, electrical) | r23 |
 
 Figures on paths through the SRAM macros, the power and the IR drop rest on the kit's
@@ -86,6 +86,11 @@ block again after its last hold repair, and the clock nets with it, which moves 
 insertion (record r20) and leaves small hold misses (records r22, r23); its slew repair leaves long
 M2 and M3 wires over the limit (known weaknesses, Timing ECO). The clock structure's insertion
 misses by design of its trunk (record r16).
+
+Since release 1.0 (tag `v1.0`), the ECO and the hold repair after the tree read parasitics before
+their SDC, as sign-off does (the cause of r23's shift hold miss, known weaknesses, Timing ECO), and
+a hold round after the ECO's reroute was tried on a scratch database (records r24, r25). No
+complete run has built these commits; the README's figures are release 1.0's.
 
 ## Tools
 
