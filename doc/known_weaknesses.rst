@@ -106,7 +106,8 @@ follows the reroute except the threshold-voltage swaps. A hold round after the r
 detailed route of the changed nets and of the 384 scan-enable nets alone (rerouting the changed
 nets alone stopped on DRT-1231 at a scan-enable pin), closed the functional modes' hold on r22's
 database in a probe (record r24); on r23's database the same route stopped on DRT-1231 at a
-scan-input pin of an untouched register (record r25). It is not yet a stage of the flow.
+scan-input pin of an untouched register, and with that net freed as well at a data pin of another
+(record r25). It is not yet a stage of the flow.
 
 Slew after routing: ``repair_design`` with the SPEF leaves long two-pin nets whose routed wires run
 on M2 and M3 (46 ohm/um on M2 in the platform's estimate) over the limit at their loads; that it

@@ -16,7 +16,13 @@ other runs), with the ECO's repair sessions reading sign-off's FF SPEF of r23's 
    store\[1\].store_column.chain_register.port_register\[1\].word\[113\]$_DFF_P_/SI does not have
    access point``, a scan-input pin of a register that neither repair had touched.
 
+4. The same route again (00:28 to 00:42 UTC, 14 threads) with that pin's net (``_03845_``) also
+   freed: 6,674 and 491 violations, then ``[ERROR DRT-1231] Pin
+   link_fifo.entry\[8\].pair\[26\]$_DFF_P_/D does not have access point``, another untouched
+   register's data pin.
+
 The run was stopped there; no sign-off ran on it. Rerouting part of the block fails on pins of
 untouched nets at varying places (a scan-enable pin on r18's and r22's databases, a scan-input pin
-here), so the hold round after the reroute needs either a retry that frees each reported net, or
-a second whole reroute; neither is in the flow.
+here), and freeing each reported net in turn did not converge in two tries; the hold round after the
+reroute needs another way to route its changes (a second whole reroute, or held wires), and is
+not in the flow.
