@@ -63,8 +63,10 @@ flow-route: flow-grt
 
 # Timing ECO on the routed database (flow/eco.tcl, sessions in order by flow/eco_rounds.sh). The routed
 # database is extracted once; against that SPEF the repair rounds run, a session each, and the block is
-# then routed again from its guides; the swap round extracts again first.
-#   design,setup:slow:func120  slew and capacitance repair, then setup repair (sizing, buffering)
+# then routed again from its guides, the clock nets keeping their wires; the swap round extracts again
+# first.
+#   design,setup:slow:func120  slew and capacitance repair, a buffer halfway along each net that still
+#                              has a load pin over the slew limit, then setup repair (sizing, buffering)
 #   hold:fast:func120          hold buffers in func120 (func90 holds the same paths)
 #   hold:fast:shift            hold buffers in shift
 #   hold:typical:func120, hold:typical:shift, hold:slow:shift

@@ -5,14 +5,17 @@
 #   wires from the database in memory (run r15: sign-off then found 27,750 M2 minimum-area and
 #   27,963 V1 enclosure violations on a database written after an extraction).
 # - repair (ECO_STEPS, any of design, setup, hold): reads the database and a SPEF of the routed
-#   wires, and runs repair_design (slew, capacitance), repair_timing -setup or repair_timing -hold
+#   wires, and runs repair_design (slew, capacitance) with a buffer halfway along each net that
+#   still has a load pin over the slew limit, repair_timing -setup or repair_timing -hold
 #   against one of sign-off's modes at one corner. New and resized cells are legalized with every
 #   other cell held in place, the nets whose pins changed lose their wires, and the incremental
 #   global route gives them guides. Nets that an earlier repair session changed are left out of
 #   the SPEF that the session reads (ECO_STALE), so they are timed without wires until the route session.
-# - route: removes every signal wire and routes the block again from its guides, then places fill.
-#   Rerouting only the touched nets and their neighbours stopped in detailed routing on run r18's
-#   database (DRT-1231, a scan-enable pin without access point, 60% into the first iteration).
+# - route: removes the wire of every signal net but the clock nets and routes the block again from
+#   its guides, then places fill. Rerouting only the touched nets and their neighbours stopped in
+#   detailed routing on run r18's database (DRT-1231, a scan-enable pin without access point, 60% into
+#   the first iteration), and so did a reroute of the nets that a hold round after the reroute had
+#   changed (run r25, at pins of untouched registers).
 # - setup: threshold-voltage swaps alone, which change no wire.
 # A session without anything to repair copies the database unchanged.
 # usage: openroad -exit -no_init -threads N flow/eco.tcl
@@ -105,12 +108,20 @@ proc signal_nets {block} {
 }
 
 if {$::env(ECO_KIND) eq "route"} {
+  # The clock nets keep their wires: no repair round changes a clock net, and rerouting them moved
+  # the clock wires that the repairs had timed (run r19: channel 2's macro branch, a hold miss of
+  # -31.4 ps at FF where the repair had read +5.0 ps; run r23: cfg insertion 497.0 ps at SS against
+  # 417.7 ps in run r18, whose ECO did not route the clock nets again).
   set removed 0
+  set kept 0
   foreach net [signal_nets $block] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr removed }
+    if {$wire eq "NULL"} { continue }
+    if {[$net getSigType] eq "CLOCK"} { incr kept; continue }
+    odb::dbWire_destroy $wire
+    incr removed
   }
-  puts "eco: wires of $removed signal nets removed; the block is routed again from its guides"
+  puts "eco: wires of $removed signal nets removed, $kept clock nets keep theirs; the block is routed again from its guides"
   source $::env(ECO_ROOT)/flow/supplies.tcl
   detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -verbose 1
   set fillers {}
@@ -226,6 +237,88 @@ set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform/fastroute.tcl
 source $::env(ECO_ROOT)/flow/grt_layers.tcl
 
+# Slew on long wires. repair_design leaves load pins over the slew limit where its own wire model
+# finds the net within the limit: on run r23's final database with sign-off's SS parasitics, of the 92
+# pins over the limit, place33682/A read 505.9 ps at the end of a 181.7 um net (HPWL) whose driver,
+# a BUFx3, switched in 155.0 ps, and 40 more were scan-enable pins of clock gates on nets of 118 to
+# 179 um from a BUFx16f that switched in 24 to 32 ps: the wire, not the driver, makes the slew, and
+# the extracted resistance (5.6 kOhm for place33682/A's net) is what the platform's estimate gives.
+# Each net with a load pin over the limit by the SPEF gets one buffer halfway between its driver and
+# the centre of those pins, which then drives them; both halves of the wire carry a quarter of the
+# RC product. Clock nets are left to the tree.
+proc slew_over_pins {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators -digits 3 }
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} { continue }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line - pin limit slew slack]} {
+      error "eco: slew split: unparsed line '$line'"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+proc place_of_iterm {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc split_slew_nets {block} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach name [slew_over_pins] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![string match *dbITerm $iterm] || ![$iterm isInputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+    dict lappend by_net [$net getName] [list $iterm $pin]
+  }
+  set inserted 0
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [place_of_iterm $iterm] } }
+    if {$driver eq {}} {
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    if {$driver eq {}} { puts "eco: slew split: net $net_name has no driver, left"; continue }
+    set x 0.0; set y 0.0; set pins {}
+    foreach load $loads {
+      lassign $load iterm pin
+      lassign [place_of_iterm $iterm] px py
+      set x [expr {$x + $px}]; set y [expr {$y + $py}]
+      lappend pins $pin
+    }
+    set n [llength $loads]
+    set mx [expr {([lindex $driver 0] + $x / $n) / 2.0 / $dbu}]
+    set my [expr {([lindex $driver 1] + $y / $n) / 2.0 / $dbu}]
+    set cell [expr {$n > 4 ? "BUFx6f_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_R"}]
+    set sta_net [get_nets -of_objects [lindex $pins 0]]
+    # named here: without -buffer_name, insert_buffer with a single load pin stopped on signal 11 in
+    # dbBlock::makeNewInstName (the tool appends a number to the names given)
+    if {$n == 1} {
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $mx $my] \
+        -buffer_name slew_split -net_name slew_split_net
+    } else {
+      insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins -location [list $mx $my] \
+        -buffer_name slew_split -net_name slew_split_net
+    }
+    set new_driver {}
+    foreach iterm [[[lindex [lindex $loads 0] 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set new_driver [[$iterm getInst] getName] }
+    }
+    if {![string match slew_split* $new_driver]} { error "eco: slew split: no buffer inserted on $net_name" }
+    incr inserted
+    puts [format "eco: slew split: %s, %d load pins over the limit, %s %s at %.1f %.1f um" $net_name $n $cell $new_driver $mx $my]
+  }
+  puts "eco: slew split: $inserted buffers"
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -239,6 +332,8 @@ foreach step $steps {
       # on scan_en's tree), so its case analysis is lifted for the repair.
       unset_case_analysis [get_ports scan_en]
       repair_design -verbose
+      eco_slack "after repair_design"
+      split_slew_nets $block
       # held at 0 again, in shift as well (see above)
       set_case_analysis 0 [get_ports scan_en]
     }
