@@ -268,3 +268,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - -
      - -
      - ``r25-hold-round-after-r23.rst``
+   * - r26
+     - ee9b69d on r23's routed database before its ECO (scratch folder)
+     - timing ECO with reroute; finishing steps; sign-off cut off
+     - +11.4 by the ECO's timer after the swap round (-46.5 after the reroute)
+     - -
+     - +10 by the ECO's timer in func120 and shift at FF
+     - -
+     - 0 router violations (ECO reroute)
+     - -
+     - ``r26-slew-split-and-kept-clock-wires.rst``
