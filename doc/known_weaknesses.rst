@@ -37,6 +37,11 @@ Clock structure
 Since run r16 the tree step builds every clock itself (specification, section Clock structure).
 Its own weaknesses:
 
+- Skew: on run r27's final database the earliest core sink is a chain register of column 1
+  (376.2 ps at SS) and the latest the column's bank (483.4 ps), and the clock of column 2's bank 0
+  arrives 82 ps after that of the race-guard register that its read path reaches, which misses
+  setup at SS by 3.1 ps. The macro branches reach the banks late against the registers around
+  them; the other banks' figures were not read.
 - Insertion through the mux misses its limit (439.5 ps at SS on the tree database of run r16,
   limit 350 ps), and so does insertion to the cfg registers (423.0 ps, limit 420 ps). The trunk from
   the mux at the pins to the farthest taps takes about 170 ps, and the three levels below a tap
@@ -94,22 +99,34 @@ Up to release 1.0 the ECO's sessions and the hold repair after the tree read the
 parasitics. The SDC places the port budgets at the clock's mean arrival (``at_mean_arrival``) as it
 is read, so their budgets differed from sign-off's, which reads its SPEF first (run r23: 270.0 ps
 against 245.6 ps for the host inputs in shift, and a hold miss of -12.1 ps at FF that the ECO read
-as met). Both now read parasitics first; no complete run has used that yet.
+as met). Both now read parasitics first; in run r27, the first complete run that did, hold in
+shift is met at FF.
 
 The block is routed again as a whole from its guides: rerouting only the nets that a repair
 touched and their neighbours stopped on run r18's database in the first detailed-routing iteration
 (DRT-1231, a pin without access point on a scan-enable net that the repair had not touched).
-Routing the block again changes the clock nets' wires too: in run r20 core skew rose from 93.5 ps
-(run r18, whose ECO left every wire in place) to 110.3 ps at SS, and the cfg insertion from 417.7
-to 471.3 ps. Keeping the clock nets' wires through that reroute has not been tried, and no repair
-follows the reroute except the threshold-voltage swaps. A hold round after the reroute, with a
+Up to release 1.0 that reroute changed the clock nets' wires too: in run r20 core skew rose from
+93.5 ps (run r18, whose ECO left every wire in place) to 110.3 ps at SS, and the cfg insertion from
+417.7 to 471.3 ps. Since commit ee9b69d the reroute keeps the wires of the 1,853 clock nets; in run
+r27 the cfg insertion came to 471.8 ps (r23: 497.0 ps) and core skew to 107.2 ps (r23: 108.3 ps),
+so the main route's clock wires, not the reroute, now set both. No repair follows the reroute
+except the threshold-voltage swaps, and the reroute moves signal wires that the repairs had timed:
+in r27 setup at SS went from -0.6 ps by the ECO's timer before it to -264.4 ps after it, and the
+swaps brought it to -3.1 ps on one endpoint, whose cells were SLVT already. A hold round after the reroute, with a
 detailed route of the changed nets and of the 384 scan-enable nets alone (rerouting the changed
 nets alone stopped on DRT-1231 at a scan-enable pin), closed the functional modes' hold on r22's
 database in a probe (record r24); on r23's database the same route stopped on DRT-1231 at a
 scan-input pin of an untouched register, and with that net freed as well at a data pin of another
 (record r25). It is not yet a stage of the flow.
 
-Slew after routing: ``repair_design`` with the SPEF leaves long two-pin nets whose routed wires run
+Slew after routing: since commit ee9b69d the design round puts one buffer halfway between the
+driver and the load pins of each net that ``repair_design`` leaves over the limit (run r27: 243
+pins before, 137 after ``repair_design``, 12 after 38 such buffers by the ECO's timer; 20 at SS in
+sign-off, against 92 in r23). Of r27's 20, the six worst are on the output nets of three HB4xp67
+hold cells that drive 83 to 95 um: the hold repair puts its cell at the driver and moves the
+loads to it, and the ECO times each net that it made without wires until the reroute, so no
+session saw those slews (``hold38142/Y`` 0.671 ns and 28.6 fF in sign-off). The rest are long nets
+a few ps over the limit after the reroute. Before the split, ``repair_design`` with the SPEF left long two-pin nets whose routed wires run
 on M2 and M3 (46 ohm/um on M2 in the platform's estimate) over the limit at their loads; that it
 judges wire length from pin positions and the average signal-wire resistance is likely but was not
 confirmed (on r20's database after the first session:

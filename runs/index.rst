@@ -278,3 +278,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations (ECO reroute)
      - -
      - ``r26-slew-split-and-kept-clock-wires.rst``
+   * - r27
+     - ee9b69d (clean checkout, empty build folder)
+     - GDS, complete sign-off (SIGNOFF OPEN), own checks, views
+     - -3.1 (routed, after the swap round; -264.4 before it)
+     - -0.003
+     - met (+4.0 at FF, shift included)
+     - 23 track units after the extra iterations
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 10,037 cells, 45,410 macros
+     - ``r27-clean-build-with-kept-clock-wires.rst``
