@@ -91,8 +91,15 @@ come out up to 29.3 ps optimistic (shift at SS; 19.6 ps in func120), their input
 within 8.7 ps. On run r23's final database (release 1.0, the same comparison, 96 port figures) the
 input setup limits come out at most 1.8 ps optimistic, the input hold limits up to 28.5 ps
 optimistic (``scan_in[5]``, shift at SS), the earliest output arrivals up to 33.0 ps late
-(``s_axi_rdata[12]``, func90 at SS) and the latest from 1.8 ps early to 8.5 ps late. Hold across the block's boundary
-must therefore be timed flat with ``lsr.v`` and ``lsr.spef``, or with 35 ps of margin added.
+(``s_axi_rdata[12]``, func90 at SS) and the latest from 1.8 ps early to 8.5 ps late. On run
+r27's final database (104 port figures; the comparison picks its ports by slack, so they differ
+from r23's) the input setup limits come out up to 36.3 ps optimistic (``scan_in[5]``, shift at SS;
+at most 23.3 ps in the functional modes), the input hold limits up to 27.5 ps optimistic
+(``link_data[60]``, shift at SS), the earliest output arrivals up to 127.8 ps late
+(``s_axi_rvalid``, func90 at SS; 65.7 ps at FF; every other port at most 33.2 ps) and the latest
+from 1.8 ps early to 8.5 ps late. Hold across the block's boundary must therefore be timed flat
+with ``lsr.v`` and ``lsr.spef``; a margin of 35 ps covers every compared figure except
+``s_axi_rvalid``'s earliest arrival, which needs 130 ps.
 
 Clocks
 ------

@@ -88,8 +88,14 @@ run:
 - Mode switch with the layout's delays: at SS the narrowest mux phase is 489.8 ps against a limit
   of 485.6 ps, at FF 492.5 ps against 490.4 ps; 36 switches each way, 69 of 69 settle points on
   the selected source.
-- Views: written by ``make views`` into ``build/views/``. ``make views-compare`` was not run on
-  this build.
+- Views: written by ``make views`` into ``build/views/``: GDS, LEF, netlist, SPEF, the three
+  modes' SDC, Liberty for func120, func90 and shift at SS and at FF (each in a session of its
+  own), pin order and scan chains. ``make views-compare``, run on this build after the run
+  (05:45 to 05:56 UTC), 104 port figures: input setup limits up to 36.3 ps optimistic
+  (``scan_in[5]``, shift at SS), input hold limits up to 27.5 ps optimistic (``link_data[60]``,
+  shift at SS), earliest output arrivals up to 127.8 ps late (``s_axi_rvalid``, func90 at SS;
+  65.7 ps at FF; the other ports at most 33.2 ps), latest arrivals from 1.8 ps early to 8.5 ps
+  late. ``s_axi_rvalid`` was not among r23's compared ports.
 
 ``make signoff`` ends with status 2: its own checks run with ``make -k``, and the clock check
 fails on skew and insertion as above.

@@ -57,7 +57,7 @@ Figures of run r27 (commit ee9b69d) unless another run is named; r23 is commit 9
 | Power | | 96.5 mW, passes its limit (estimate) | r27 |
 | Four-state simulation after reset | no unknown control output | every control output known after reset | r27 |
 | Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r27 |
-| Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; timed against the block (`make views-compare`): up to 28.5 ps optimistic for input hold and 33.0 ps for output hold across the boundary, so 35 ps of margin or flat timing | r23 |
+| Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; timed against the block (`make views-compare`): up to 27.5 ps optimistic for input hold, and earliest output arrivals up to 127.8 ps late (`s_axi_rvalid`; every other port at most 33.2 ps), so flat timing across the boundary | r27 |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: slack, electrical) | r27 |
 
 Figures on paths through the SRAM macros, the power and the IR drop rest on the kit's
