@@ -78,6 +78,12 @@ flow-route: flow-grt
 #                              SS after routing, 63 were on scan_en's tree and the rest on functional
 #                              nets, which the hold rounds after the first slew repair may have loaded;
 #                              the two causes are not separated)
+#   +design,setup:slow:func120, +hold:fast:func120, +hold:fast:shift
+#                              touch-up rounds against the rerouted block's SPEF, then a detailed route of
+#                              the nets that they changed alone (run r27: the reroute left slew over the
+#                              limit at 20 pins at SS, six of them behind hold cells whose nets the ECO had
+#                              timed without wires; in run r28, a probe of these rounds on r27's rerouted
+#                              database, the ECO's timer read slew over at no pin after them)
 #   swap:slow:func120          threshold-voltage swaps on what setup paths still miss
 # After routing, run r18 still had slew over its limit at 329 pins at SS, hold misses of -23.4 ps in
 # func120 and -59.1 ps in shift at FF, and setup -65.9 ps at SS, which the repair after the tree, from
@@ -88,7 +94,7 @@ flow-route: flow-grt
 # an empty list copies the routed database unchanged, and the run's record says so.
 ECO_ROUNDS ?= design,setup:slow:func120 hold:fast:func120 hold:fast:shift hold:typical:func120 \
               hold:typical:shift hold:slow:shift design:slow:func120 hold:fast:func120 hold:fast:shift \
-              swap:slow:func120
+              +design,setup:slow:func120 +hold:fast:func120 +hold:fast:shift swap:slow:func120
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/lsr/base
 

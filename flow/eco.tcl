@@ -16,19 +16,23 @@
 #   detailed routing on run r18's database (DRT-1231, a scan-enable pin without access point, 60% into
 #   the first iteration), and so did a reroute of the nets that a hold round after the reroute had
 #   changed (run r25, at pins of untouched registers).
+# - patch: routes in detail only the nets without wires (those that a repair session after the
+#   reroute changed); every other wire stays. Where the router stops on a pin without access point
+#   (DRT-1231), ECO_FREE_PINS lists such pins, and their nets lose their wires first (the router's
+#   advice for an ECO; flow/eco_rounds.sh reruns the session with the pin added).
 # - setup: threshold-voltage swaps alone, which change no wire.
 # A session without anything to repair copies the database unchanged.
 # usage: openroad -exit -no_init -threads N flow/eco.tcl
 #   env ECO_IN (database read), ECO_OUT (database written; not for extract), ECO_ROOT (project root),
 #       ECO_CORNER (slow, typical or fast), ECO_MODE (func120, func90 or shift), ECO_KIND (extract, repair,
-#       route or setup), ECO_SPEF (written by extract, read by repair and setup), ECO_STEPS
-#       (repair), ECO_REPORT (folder for the router's violation report)
+#       route, patch or setup), ECO_SPEF (written by extract, read by repair and setup), ECO_STEPS
+#       (repair), ECO_REPORT (folder for the router's violation report), ECO_FREE_PINS (patch)
 
 foreach name {ECO_IN ECO_ROOT ECO_CORNER ECO_MODE ECO_KIND ECO_REPORT} {
   if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
-if {[lsearch {extract repair route setup} $::env(ECO_KIND)] < 0} { error "eco: ECO_KIND is $::env(ECO_KIND)" }
-if {$::env(ECO_KIND) ne "route" && ![info exists ::env(ECO_SPEF)]} { error "eco: ECO_SPEF is not set" }
+if {[lsearch {extract repair route patch setup} $::env(ECO_KIND)] < 0} { error "eco: ECO_KIND is $::env(ECO_KIND)" }
+if {$::env(ECO_KIND) ni {route patch} && ![info exists ::env(ECO_SPEF)]} { error "eco: ECO_SPEF is not set" }
 if {$::env(ECO_KIND) ne "extract" && ![info exists ::env(ECO_OUT)]} { error "eco: ECO_OUT is not set" }
 set steps {}
 if {$::env(ECO_KIND) eq "repair"} {
@@ -105,6 +109,47 @@ proc signal_nets {block} {
     lappend nets $net
   }
   return $nets
+}
+
+if {$::env(ECO_KIND) eq "patch"} {
+  # Run r28 (a probe on run r27's rerouted database): after a repair round had changed 131 nets, their
+  # detailed route alone, every other wire kept, ended with 0 violations in 15 minutes at 8 threads,
+  # where rerouting every signal net takes about 25 minutes at 14 and moves wires that the repairs timed.
+  set freed {}
+  if {[info exists ::env(ECO_FREE_PINS)] && [file exists $::env(ECO_FREE_PINS)]} {
+    set handle [open $::env(ECO_FREE_PINS)]
+    foreach name [split [read $handle] "\n"] {
+      # as the router prints it, with the brackets escaped as the database names them
+      set name [string trim $name]
+      if {$name eq ""} { continue }
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} { error "eco: patch: no instance for pin $name" }
+      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: patch: no net on pin $name" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend freed [$net getName]
+    }
+    close $handle
+  }
+  set open 0
+  foreach net [signal_nets $block] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
+  }
+  puts "eco: patch: [llength $freed] nets freed at pins without access, $open nets without wires to route; the other wires stay"
+  source $::env(ECO_ROOT)/flow/supplies.tcl
+  detailed_route -output_drc $::env(ECO_REPORT)/eco_patch_drc.rpt -verbose 1
+  set fillers {}
+  foreach t {FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_} {
+    foreach vt {R L SL} { lappend fillers $t$vt }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  source $::env(ECO_ROOT)/flow/supplies.tcl
+  write_db $::env(ECO_OUT)
+  puts "eco: written $::env(ECO_OUT)"
+  exit
 }
 
 if {$::env(ECO_KIND) eq "route"} {

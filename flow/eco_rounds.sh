@@ -6,7 +6,11 @@
 #      that SPEF (new and resized cells legalized, touched nets given guides, not routed); nets that an
 #      earlier round changed are left out of the SPEF (flow/spef_drop_nets.py);
 #   3. if a repair round changed anything, route the block again from its guides and place fill;
-#   4. each swap round (swap:CORNER:MODE): extract again, then threshold-voltage swaps.
+#   4. the touch-up rounds (+STEPS:CORNER:MODE), if any: extract the rerouted database, run each
+#      round against that SPEF as in step 2, then route in detail only the nets that they changed
+#      (ECO_KIND=patch), every other wire kept; where the router stops on a pin without access point
+#      (DRT-1231) the session runs again with that pin's net freed as well, three times at most;
+#   5. each swap round (swap:CORNER:MODE): extract again, then threshold-voltage swaps.
 # usage: eco_rounds.sh IN OUT REPORTS LOGS "ROUND ..."
 # env ECO_TOOL: the openroad command line with its thread count
 set -u
@@ -26,12 +30,14 @@ session() {
   if [ $status != 0 ]; then tail -20 "$log"; echo "eco_rounds: FAIL: $(basename "$log" .log)"; exit 1; fi
 }
 
-repairs=(); swaps=()
+repairs=(); touches=(); swaps=()
 for round in $rounds; do
   IFS=: read -r steps corner mode <<< "$round"
   [ -n "$steps" ] && [ -n "$corner" ] && [ -n "$mode" ] \
     || { echo "eco_rounds: FAIL: round '$round' is not STEPS:CORNER:MODE"; exit 2; }
-  if [ "$steps" = swap ]; then swaps+=("$round"); else repairs+=("$round"); fi
+  if [ "$steps" = swap ]; then swaps+=("$round")
+  elif [ "${steps#+}" != "$steps" ]; then touches+=("${round#+}")
+  else repairs+=("$round"); fi
 done
 
 current=$in
@@ -67,6 +73,47 @@ if [ ${#repairs[@]} -gt 0 ]; then
     current=$next
   fi
 fi
+if [ ${#touches[@]} -gt 0 ]; then
+  IFS=: read -r steps corner mode <<< "${touches[0]}"
+  spef=$reports/eco_touch.spef
+  session "$logs/5_4_eco_touch_0_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
+    ECO_CORNER="$corner" ECO_MODE="$mode"
+  stale=$reports/eco_touch_changed_nets.txt
+  : > "$stale"
+  number=0
+  touched=0
+  for round in "${touches[@]}"; do
+    number=$((number + 1))
+    IFS=: read -r steps corner mode <<< "$round"
+    name=touch_${number}_${steps//,/_}_${mode}_${corner}
+    next=$results/5_route_eco_$name.odb
+    python3 "$root/flow/spef_drop_nets.py" --spef "$spef" --nets "$stale" --out "$reports/eco_round.spef" \
+      || { echo "eco_rounds: FAIL: SPEF for round $name"; exit 1; }
+    session "$logs/5_4_eco_$name.log" ECO_KIND=repair ECO_STEPS="${steps//,/ }" ECO_IN="$current" \
+      ECO_OUT="$next" ECO_SPEF="$reports/eco_round.spef" ECO_STALE="$stale" ECO_CORNER="$corner" ECO_MODE="$mode"
+    grep -q 'database copied unchanged' "$logs/5_4_eco_$name.log" || touched=1
+    current=$next
+  done
+  if [ $touched = 1 ]; then
+    next=$results/5_route_eco_touch_routed.odb
+    pins=$reports/eco_patch_free_pins.txt
+    : > "$pins"
+    for try in 1 2 3; do
+      log=$logs/5_4_eco_touch_patch_$try.log
+      env ECO_ROOT="$root" ECO_REPORT="$reports" ECO_KIND=patch ECO_IN="$current" ECO_OUT="$next" \
+        ECO_FREE_PINS="$pins" ECO_CORNER="$corner" ECO_MODE="$mode" $ECO_TOOL "$root/flow/eco.tcl" > "$log" 2>&1
+      status=$?
+      grep '^eco: ' "$log"
+      if [ $status = 0 ]; then grep -E 'Number of violations' "$log" | tail -1; break; fi
+      pin=$(grep -o 'ERROR DRT-1231\] Pin .* does not have access point' "$log" | head -1 \
+            | sed 's/^ERROR DRT-1231\] Pin //; s/ does not have access point$//')
+      if [ -z "$pin" ] || [ $try = 3 ]; then tail -20 "$log"; echo "eco_rounds: FAIL: patch route, try $try"; exit 1; fi
+      echo "eco_rounds: patch route stopped on DRT-1231 at $pin; its net is freed for the next try"
+      echo "$pin" >> "$pins"
+    done
+    current=$next
+  fi
+fi
 number=0
 for round in "${swaps[@]}"; do
   number=$((number + 1))
@@ -81,4 +128,4 @@ for round in "${swaps[@]}"; do
   current=$next
 done
 cp "$current" "$out"
-echo "eco_rounds: ${#repairs[@]} repair and ${#swaps[@]} swap rounds, written $out"
+echo "eco_rounds: ${#repairs[@]} repair, ${#touches[@]} touch-up and ${#swaps[@]} swap rounds, written $out"
