@@ -288,3 +288,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 10,037 cells, 45,410 macros
      - ``r27-clean-build-with-kept-clock-wires.rst``
+   * - r28
+     - touch-up rounds and a route of their nets on r27's ECO result (scratch folder)
+     - repair rounds after the reroute, detailed route of 131 nets
+     - -3.5 by the ECO's timer
+     - -0.005
+     - -1.2 by the ECO's timer in shift at FF
+     - -
+     - 0 router violations (route of the changed nets)
+     - -
+     - ``r28-touch-up-after-the-reroute.rst``
