@@ -7,7 +7,7 @@ r27's finishing steps started from). It tests what commit 6362649 then made a pa
 repair rounds against a SPEF of the rerouted block, and a detailed route of the nets that they
 changed alone, every other wire kept.
 
-Sessions (``flow/eco.tcl`` of commit 7a5c22a, the ECO's own sessions, and a probe script for the
+Sessions (``flow/eco.tcl`` of commit ee9b69d, the ECO's own sessions, and a probe script for the
 route of the changed nets that ``ECO_KIND=patch`` now does), in the ECO's own lines::
 
     eco: func120 slow extracted from .../5_route_eco_swap1_func120_slow.odb: setup -3.1 ps (TNS -3.1 ps), hold 30.9 ps (TNS 0.0 ps), slew over at 20 pins, capacitance over at 1 pins
