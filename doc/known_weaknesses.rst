@@ -41,7 +41,15 @@ Its own weaknesses:
   (376.2 ps at SS) and the latest the column's bank (483.4 ps), and the clock of column 2's bank 0
   arrives 82 ps after that of the race-guard register that its read path reaches, which misses
   setup at SS by 3.1 ps. The macro branches reach the banks late against the registers around
-  them; the other banks' figures were not read.
+  them; the other banks' figures were not read. Cause, read on r27's final database: the banks'
+  clock pins lie at the die's north and south edges (y = 201.8 and 1.8 um), so each macro branch
+  buffer, placed at the centre of its two gates, sits there too, and the half-tap step, which runs
+  after the macro branches are made, hangs them on the half-tap nets as their farthest loads
+  (``clk_core_tap_channel2_north_net``: 135.0 um half-perimeter, the macro branch 75 um from its
+  driver; channel 1's north and south half-tap nets 137.9 and 144.7 um). The structure's intended
+  30 ps lead of the banks becomes a lag of about 80 to 107 ps. Driving each macro branch from its
+  tap ahead of the half-taps, with the branch buffer at the tap end of the long wire, has not been
+  tried.
 - Insertion through the mux misses its limit (439.5 ps at SS on the tree database of run r16,
   limit 350 ps), and so does insertion to the cfg registers (423.0 ps, limit 420 ps). The trunk from
   the mux at the pins to the farthest taps takes about 170 ps, and the three levels below a tap
