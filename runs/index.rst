@@ -298,3 +298,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations (route of the changed nets)
      - -
      - ``r28-touch-up-after-the-reroute.rst``
+   * - r30
+     - tree step with the macro branches on the taps, on r27's placement (scratch folder)
+     - tree step and its hold repair (not routed)
+     - -
+     - -
+     - -31.1 at FF before the tree step's repair (r27: -53.3); 2,837 cells (3,539)
+     - -
+     - -
+     - -
+     - ``r30-macro-branches-from-the-taps.rst``
