@@ -2,8 +2,8 @@ r30: macro branches from the taps, judged at the tree database
 ==============================================================
 
 Run r30 is a probe in a scratch copy of run r27's build folder (06:38 to 06:44 UTC on 2026-12-25;
-synthesis, floorplan and placement brought forward from r27 unchanged): the tree step of the next
-commit, in which each bank's macro branch hangs on its tap instead of a half-tap and its buffer
+synthesis, floorplan and placement brought forward from r27 unchanged): the tree step of commit
+36cd4c6, in which each bank's macro branch hangs on its tap instead of a half-tap and its buffer
 sits one row from the tap toward its gates instead of at the gates (``flow/clock_structure.tcl``),
 then the hold repair after the tree. It was judged on the tree database with placement
 parasitics (``scripts/check_clocks.py``, func120 at SS, ``--arrivals``) against r27's tree
