@@ -21,6 +21,8 @@
 #   (DRT-1231), ECO_FREE_PINS lists such pins, and their nets lose their wires first (the router's
 #   advice for an ECO; flow/eco_rounds.sh reruns the session with the pin added).
 # - setup: threshold-voltage swaps alone, which change no wire.
+# - holdswap: threshold-voltage swaps the other way, one step slower (SLVT to LVT, LVT to RVT), on the
+#   cells of the paths that still miss hold by the SPEF, which change no wire either.
 # A session without anything to repair copies the database unchanged.
 # usage: openroad -exit -no_init -threads N flow/eco.tcl
 #   env ECO_IN (database read), ECO_OUT (database written; not for extract), ECO_ROOT (project root),
@@ -31,7 +33,7 @@
 foreach name {ECO_IN ECO_ROOT ECO_CORNER ECO_MODE ECO_KIND ECO_REPORT} {
   if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
-if {[lsearch {extract repair route patch setup} $::env(ECO_KIND)] < 0} { error "eco: ECO_KIND is $::env(ECO_KIND)" }
+if {[lsearch {extract repair route patch setup holdswap} $::env(ECO_KIND)] < 0} { error "eco: ECO_KIND is $::env(ECO_KIND)" }
 if {$::env(ECO_KIND) ni {route patch} && ![info exists ::env(ECO_SPEF)]} { error "eco: ECO_SPEF is not set" }
 if {$::env(ECO_KIND) ne "extract" && ![info exists ::env(ECO_OUT)]} { error "eco: ECO_OUT is not set" }
 set steps {}
@@ -66,7 +68,7 @@ set ::clock_tree_built 1
 # read, so the SPEF is read first, as sign-off reads it (run r23: read without parasitics, the shift
 # inputs' budget came to 270.0 ps where sign-off's was 245.6 ps, and the ECO's shift session read
 # +8.5 ps of hold where sign-off read -12.1 ps on s_axi_wdata[22]).
-if {$::env(ECO_KIND) in {repair setup}} {
+if {$::env(ECO_KIND) in {repair setup holdswap}} {
   if {![file exists $::env(ECO_SPEF)]} { error "eco: no SPEF $::env(ECO_SPEF)" }
   read_spef $::env(ECO_SPEF)
 }
@@ -198,6 +200,62 @@ eco_slack before
 # made here rather than by repair_timing, whose swap crashed in the global router's callback on
 # run r13's routed database (signal 11 in dbInst::swapMaster). Each round takes every cell of every
 # failing path to its SLVT flavor, up to ECO_SLVT_SHARE percent of the cells in SLVT (default 20).
+# Hold: the last misses after the touch-up's route, fixed without moving a wire. Every cell between
+# the launching and the capturing register of a path within ECO_HOLD_SWAP_MARGIN ps (default 5) of a
+# hold miss goes one threshold-voltage step slower, in rounds until none is left. Run r29: the touch-up's
+# detailed route of 177 nets also rerouted the cfg clock's root net (21.7 to 17.2 fF on the run to
+# clk_cfg_repeater, 9 ps earlier at FF), and sign-off read hold in shift at FF -0.018 ps on
+# regs.host_wdata[31] to the coefficient table's wd_in[63]. The margin covers the ECO's timer reading
+# the routed wires slightly faster than sign-off (no via resistance). The swap round at SS that follows
+# guards setup.
+if {$::env(ECO_KIND) eq "holdswap"} {
+  set margin [expr {[info exists ::env(ECO_HOLD_SWAP_MARGIN)] ? $::env(ECO_HOLD_SWAP_MARGIN) : 5.0}]
+  set db [ord::get_db]
+  set swapped 0
+  set swap_list {}
+  for {set round 1} {$round <= 6} {incr round} {
+    # in the libraries' time unit, ps
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $ends] == 0} { break }
+    set round_swaps 0
+    foreach end $ends {
+      set points [get_property $end points]
+      set start_inst [get_full_name [get_cells -of_objects [get_property [lindex $points 0] pin]]]
+      set end_inst [get_full_name [get_cells -of_objects [get_property [lindex $points end] pin]]]
+      foreach point $points {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {$name eq $start_inst || $name eq $end_inst} { continue }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { continue }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master - base vt]} { continue }
+        set target [$db findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
+        if {$target eq "NULL"} { continue }
+        lappend swap_list [join [list $name $master [$target getName]] "\t"]
+        $inst swapMaster $target
+        incr round_swaps
+      }
+    }
+    incr swapped $round_swaps
+    puts [format "eco: hold swap round %d, %d endpoints within %.1f ps of a miss, %d cells one step slower, hold %s ps" \
+      $round [llength $ends] $margin $round_swaps [sta::format_time [sta::worst_slack_cmd min] 1]]
+    if {$round_swaps == 0} { break }
+  }
+  if {$swapped == 0} {
+    puts "eco: no hold miss within $margin ps in $::env(ECO_MODE) at $::env(ECO_CORNER); database copied unchanged"
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    exit
+  }
+  puts "eco: $swapped cells one threshold-voltage step slower"
+  eco_slack after
+  set handle [open $::env(ECO_REPORT)/eco_hold_swaps_$::env(ECO_MODE)_$::env(ECO_CORNER).tsv w]
+  puts $handle [join $swap_list "\n"]
+  close $handle
+  write_db $::env(ECO_OUT)
+  puts "eco: written $::env(ECO_OUT)"
+  exit
+}
+
 if {$::env(ECO_KIND) eq "setup"} {
   if {[sta::worst_slack_cmd max] >= 0} {
     puts "eco: no setup violation in $::env(ECO_MODE) at $::env(ECO_CORNER); database copied unchanged"

@@ -10,7 +10,8 @@
 #      round against that SPEF as in step 2, then route in detail only the nets that they changed
 #      (ECO_KIND=patch), every other wire kept; where the router stops on a pin without access point
 #      (DRT-1231) the session runs again with that pin's net freed as well, three times at most;
-#   5. each swap round (swap:CORNER:MODE): extract again, then threshold-voltage swaps.
+#   5. each swap round (swap:CORNER:MODE for setup, holdswap:CORNER:MODE for hold), in order: extract
+#      again, then threshold-voltage swaps, which change no wire.
 # usage: eco_rounds.sh IN OUT REPORTS LOGS "ROUND ..."
 # env ECO_TOOL: the openroad command line with its thread count
 set -u
@@ -35,7 +36,7 @@ for round in $rounds; do
   IFS=: read -r steps corner mode <<< "$round"
   [ -n "$steps" ] && [ -n "$corner" ] && [ -n "$mode" ] \
     || { echo "eco_rounds: FAIL: round '$round' is not STEPS:CORNER:MODE"; exit 2; }
-  if [ "$steps" = swap ]; then swaps+=("$round")
+  if [ "$steps" = swap ] || [ "$steps" = holdswap ]; then swaps+=("$round")
   elif [ "${steps#+}" != "$steps" ]; then touches+=("${round#+}")
   else repairs+=("$round"); fi
 done
@@ -118,12 +119,14 @@ number=0
 for round in "${swaps[@]}"; do
   number=$((number + 1))
   IFS=: read -r steps corner mode <<< "$round"
-  name=swap${number}_${mode}_${corner}
+  name=${steps}${number}_${mode}_${corner}
+  kind=setup
+  [ "$steps" = holdswap ] && kind=holdswap
   spef=$reports/eco_$name.spef
   next=$results/5_route_eco_$name.odb
   session "$logs/5_5_eco_${name}_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
     ECO_CORNER="$corner" ECO_MODE="$mode"
-  session "$logs/5_5_eco_$name.log" ECO_KIND=setup ECO_IN="$current" ECO_OUT="$next" ECO_SPEF="$spef" \
+  session "$logs/5_5_eco_$name.log" ECO_KIND=$kind ECO_IN="$current" ECO_OUT="$next" ECO_SPEF="$spef" \
     ECO_CORNER="$corner" ECO_MODE="$mode"
   current=$next
 done
