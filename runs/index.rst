@@ -308,3 +308,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - -
      - -
      - ``r30-macro-branches-from-the-taps.rst``
+   * - r29
+     - 6362649 on a copy of r27's build folder (ECO onward rebuilt)
+     - GDS, complete sign-off (SIGNOFF FAIL on a stale pending row; slack open), own checks, views
+     - +0.5 (routed, after the swap round; -38.2 before it)
+     - 0
+     - -0.018 in shift at FF (+10.0 in func120)
+     - 23 track units (r27's global route)
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 10,044 cells, 45,410 macros
+     - ``r29-touch-up-rounds-on-r27.rst``
