@@ -46,5 +46,9 @@ the same path (bank 2 of column 2 to ``race_guard.port[1].word[92]``; its bank c
 after the capturing register's, record r27): the repair cannot close that path with the clock as
 it is. The worst shift hold path after the route, ``regs.host_wdata[31]`` to the coefficient
 table's ``wd_in[63]`` (-0.07 ps in a probe session without sign-off's SDC helper), runs on nets
-whose extracted capacitance did not change by more than 0.3 fF; why it lost about 8 ps was not
-found. No sign-off ran on this database.
+whose extracted capacitance did not change by more than 0.3 fF. A report of that path before and
+after the route (``report_checks -through`` its ``wd_in[63]`` pin, shift at FF, each database with
+its own SPEF, 07:45 UTC) shows the cause on the launching side: the route also rerouted the cfg
+clock's root net, ``clk_cfg_root`` to ``clk_cfg_repeater`` (21.7 to 17.2 fF, 43.0 to 33.8 ps of
+wire), which no repair had changed, so the cfg registers were clocked 10 ps earlier and the slack
+fell from +11.2 to -0.07 ps. No sign-off ran on this database.
