@@ -117,15 +117,24 @@ Up to release 1.0 that reroute changed the clock nets' wires too: in run r20 cor
 93.5 ps (run r18, whose ECO left every wire in place) to 110.3 ps at SS, and the cfg insertion from
 417.7 to 471.3 ps. Since commit ee9b69d the reroute keeps the wires of the 1,853 clock nets; in run
 r27 the cfg insertion came to 471.8 ps (r23: 497.0 ps) and core skew to 107.2 ps (r23: 108.3 ps),
-so the main route's clock wires, not the reroute, now set both. No repair follows the reroute
-except the threshold-voltage swaps, and the reroute moves signal wires that the repairs had timed:
-in r27 setup at SS went from -0.6 ps by the ECO's timer before it to -264.4 ps after it, and the
-swaps brought it to -3.1 ps on one endpoint, whose cells were SLVT already. A hold round after the reroute, with a
+so the main route's clock wires, not the reroute, now set both. The reroute moves signal wires
+that the repairs had timed: in r27 setup at SS went from -0.6 ps by the ECO's timer before it to
+-264.4 ps after it, and the swaps brought it to -3.1 ps on one endpoint, whose cells were SLVT
+already. Since commit 6362649 touch-up rounds follow the reroute, against its SPEF, and only the
+nets that they change are routed again (``ECO_KIND=patch``); in run r29 that route of 177 nets
+ended with 0 violations and no pin without access point, and sign-off then found no pin over the
+slew or capacitance limit. That route still reroutes existing wires near the new ones, clock nets
+included: in r29 it moved the cfg clock's root wire (21.7 to 17.2 fF), the cfg registers were
+clocked 10 ps earlier, and one shift hold path at FF missed by 0.018 ps (record r28, r29). The hold
+swap rounds since commit f1b97f6 take the cells of such paths one threshold-voltage step slower,
+which moves no wire. The rerun of the patch route with a freed net, for a pin without access point,
+has not yet been needed by any run, so that branch of ``flow/eco_rounds.sh`` has not run. A hold round after the reroute, with a
 detailed route of the changed nets and of the 384 scan-enable nets alone (rerouting the changed
 nets alone stopped on DRT-1231 at a scan-enable pin), closed the functional modes' hold on r22's
 database in a probe (record r24); on r23's database the same route stopped on DRT-1231 at a
 scan-input pin of an untouched register, and with that net freed as well at a data pin of another
-(record r25). It is not yet a stage of the flow.
+(record r25). That form is not in the flow; the touch-up route above frees only the nets that its
+own rounds changed.
 
 Slew after routing: since commit ee9b69d the design round puts one buffer halfway between the
 driver and the load pins of each net that ``repair_design`` leaves over the limit (run r27: 243
