@@ -48,8 +48,10 @@ Its own weaknesses:
   (``clk_core_tap_channel2_north_net``: 135.0 um half-perimeter, the macro branch 75 um from its
   driver; channel 1's north and south half-tap nets 137.9 and 144.7 um). The structure's intended
   30 ps lead of the banks becomes a lag of about 80 to 107 ps. Driving each macro branch from its
-  tap ahead of the half-taps, with the branch buffer at the tap end of the long wire, has not been
-  tried.
+  tap ahead of the half-taps, with the branch buffer at the tap end of the long wire, was tried on
+  r27's placement and judged at the tree database (record r30: the banks 17.6 ps ahead of the
+  registers at the median, the latest 30 ps earlier, 702 fewer hold cells); it has not been routed
+  and is not in the flow.
 - Insertion through the mux misses its limit (439.5 ps at SS on the tree database of run r16,
   limit 350 ps), and so does insertion to the cfg registers (423.0 ps, limit 420 ps). The trunk from
   the mux at the pins to the farthest taps takes about 170 ps, and the three levels below a tap

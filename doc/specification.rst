@@ -319,8 +319,7 @@ one gate (or level buffer) down, so that sinks are balanced by construction rath
      - No tap net runs the height of a channel
    * - Branches
      - ``BUFx16f`` at the centre of at most 12 gate-level inputs within 50 um (half perimeter).
-       Macro gates have branches of their own, at most two gates within 40 um, each on its tap
-       (not on a half-tap) with its buffer one row from the tap toward its gates.
+       Macro gates have branches of their own, at most two gates within 40 um.
      - Up to 24 branches a tap
    * - Gate level
      - Every clock gate is an ``ICGx5``. A gate whose registers lie apart is cloned once per
@@ -422,19 +421,14 @@ The limit is 80 ps. The taps agree within 12 ps after trim. The rest is the spre
 inside a tap (half-tap and branch nets of 30 to 100 um) and of gate loads (one macro pin against
 24 registers).
 
-Up to run r27 the banks' own branches hung on the half-taps like the register branches, with the
-branch buffer at the centre of its two gates, at the die edge. That made each branch the farthest
-load of its half-tap net, and the banks came about 8 ps ahead of the registers of their tap at
-this step in run r16, but 15 ps behind at the median of the early arrivals in r27's tree database
-and up to 107 ps behind after routing (record r27), where the plan allows them 10 to 30 ps ahead.
-Since record r30 each macro branch hangs on its tap itself and its buffer sits at
-the tap end of the run to the die edge, one row toward the gates: on the tree database the banks
-come 10 ps ahead of the registers at the median of the early arrivals (17.6 ps at the median of
-the late ones), their latest late arrival falls from 437.2 to 407.0 ps at SS, and the tree step's
-hold repair adds 2,837 delay cells at FF instead of 3,539. Their hold of 50 ps (55 ps derated,
-plus 8 ps uncertainty) is closed at FF by those cells on the write data. The read path gains what
-the bank leads by: read data leaves the bank 240 ps after its clock (view plus 10% derate) and is
-taken by registers clocked up to 100 um away in the east region.
+On run r16's tree database the banks come about 8 ps ahead of the registers of their tap, not the
+10 to 30 ps that the plan allows (after routing in run r27 they came up to 107 ps behind; see the
+known weaknesses, Clock structure): their own branches hang on the half-taps like the register branches, and their longer nets
+to the die edge take back most of what the lighter gate load gives. Their hold of 50 ps (55 ps
+derated, plus 8 ps uncertainty) is therefore closed at FF by hold cells on the write data: the
+tree step's repair adds about 3,400 delay cells at FF, where run r15's tree, with the macros up to
+110 ps ahead, needed 2,223. The read path neither gains nor loses: read data leaves the bank 240 ps
+after its clock (view plus 10% derate) and is taken by registers clocked at the same time.
 
 Shift mode and the panel
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -84,11 +84,13 @@ flow-route: flow-grt
 #                              limit at 20 pins at SS, six of them behind hold cells whose nets the ECO had
 #                              timed without wires; in run r28, a probe of these rounds on r27's rerouted
 #                              database, the ECO's timer read slew over at no pin after them)
+#   swap:slow:func120          threshold-voltage swaps on what setup paths still miss (faster cells,
+#                              so hold only gains room for the swaps after them)
 #   holdswap:fast:shift, holdswap:fast:func120
 #                              threshold-voltage swaps one step slower on the cells of what hold paths
 #                              still miss by 5 ps or less, which change no wire (run r29: the touch-up's
 #                              route moved the cfg clock's root wire, and sign-off read -0.018 ps in shift)
-#   swap:slow:func120          threshold-voltage swaps on what setup paths still miss
+#   swap:slow:func120          setup swaps again, for what the hold swaps slowed (run r31: none)
 # After routing, run r18 still had slew over its limit at 329 pins at SS, hold misses of -23.4 ps in
 # func120 and -59.1 ps in shift at FF, and setup -65.9 ps at SS, which the repair after the tree, from
 # placement estimates, had not seen. The swap round's own swaps (repair_timing's swap crashed on run
@@ -99,7 +101,7 @@ flow-route: flow-grt
 ECO_ROUNDS ?= design,setup:slow:func120 hold:fast:func120 hold:fast:shift hold:typical:func120 \
               hold:typical:shift hold:slow:shift design:slow:func120 hold:fast:func120 hold:fast:shift \
               +design,setup:slow:func120 +hold:fast:func120 +hold:fast:shift \
-              holdswap:fast:shift holdswap:fast:func120 swap:slow:func120
+              swap:slow:func120 holdswap:fast:shift holdswap:fast:func120 swap:slow:func120
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/lsr/base
 

@@ -383,14 +383,7 @@ foreach input $core_macros {
 
 # Macro gates hang on branches of their own, at most two gates within 40 um (the two banks that face
 # each other across a channel). Such a branch is lightly loaded and its gate drives one clock pin, so
-# the macros come ahead of the registers of the same tap, which their hold at FF needs. The banks'
-# clock pins lie at the die's north and south edges, about 100 um from the tap: the branch buffer
-# sits at the tap end of that run and hangs on the tap itself, not on a half-tap (run r27: placed at
-# its gates and hung on the north half-tap as that net's farthest load, 75 um from its driver, column
-# 2's branch reached its bank 82 ps after the race-guard register that reads it, and column 1's
-# bank came 107 ps after the column's chain register; run r30, at the tree database: the banks from
-# 15 ps behind the registers to 10 ps ahead at the median of the early arrivals, and 702 fewer hold
-# cells after the tree).
+# the macros come about 30 ps ahead of the registers of the same tap, which their hold at FF needs.
 proc macro_branches {tap inputs} {
   set index 0
   foreach points [clusters $inputs 2 [expr {40 * $::dbu}]] {
@@ -406,9 +399,7 @@ proc macro_branches {tap inputs} {
       $input disconnect
       $input connect $net
     }
-    # at the tap end of the run to the gates, one row toward them
-    lassign [centre [[$tap getFirstOutput] getInst]] tap_x tap_y
-    place_at $inst $tap_x [expr {$y > $tap_y ? $tap_y + $::row_height : $tap_y - $::row_height}]
+    place_at $inst $x $y
     incr index
   }
 }
@@ -444,8 +435,8 @@ proc half_taps {tap} {
 
 foreach tap $tap_nets inputs $tap_inputs macros $tap_macros {
   branch_level $tap $inputs
-  half_taps $tap
   macro_branches $tap $macros
+  half_taps $tap
   puts "clock_structure: [driver_name $tap] drives [llength $inputs] gate-level inputs through half-taps and branches, and [llength $macros] macro gates"
 }
 

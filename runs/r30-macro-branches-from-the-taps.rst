@@ -52,4 +52,6 @@ r27's bank read path to the race guard missed setup. Core skew grows by 4.4 ps: 
 branch on it, channel 1's north half-tap is faster, and its chain register, the earliest sink,
 comes 6 ps earlier; the registers alone spread 83 to 90 ps in both trees, so the skew limit is
 missed between taps and regions, not by the banks. Whether routing keeps the banks' lead was not
-measured: no run has routed this tree.
+measured: no run has routed this tree. The change was taken out of the flow again (commit
+after f1b97f6), so that the committed flow is the one that run r31's database came from; the
+tree step's code of commit 36cd4c6 is where it stands for a later run.
