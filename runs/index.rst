@@ -318,3 +318,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 10,044 cells, 45,410 macros
      - ``r29-touch-up-rounds-on-r27.rst``
+   * - r31
+     - f1b97f6's swap rounds on r29's ECO result (copy of r29's build folder)
+     - GDS, complete sign-off (SIGNOFF PASS), own checks, views
+     - +0.5 (routed, sign-off)
+     - 0
+     - +7.4 in shift at FF (+10.0 in func120)
+     - 23 track units (r27's global route)
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 10,044 cells, 45,410 macros
+     - ``r31-hold-swaps-signoff-pass.rst``
