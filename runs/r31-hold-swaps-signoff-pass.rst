@@ -45,5 +45,9 @@ Own checks
 - Mode switch with the layout's delays: 489.8 ps against 485.6 ps at SS, 492.5 ps against
   490.4 ps at FF; every mux output phase wide enough.
 
-Setup at SS has 0.5 ps of room; the path is r27's bank read to the race guard, whose bank clock
-comes late (record r27, r30).
+Setup at SS has 0.5 ps of room, on ``store[0].store_column.select[11]`` to
+``store[1].store_column.chain_register.port_register[2].word[203]`` (sign-off's SS report): a
+select register of column 0, clocked at 423.9 ps through channel 1's tap, fans out through two
+buffers to 61 loads and reaches a chain register clocked at 381.8 ps (1.368 ns less the period)
+through channel 3's tap, so the tree's skew between the taps takes 42 ps of the cycle. r27's bank
+read path to the race guard is no longer the worst.
