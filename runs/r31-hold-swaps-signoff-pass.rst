@@ -47,7 +47,7 @@ Own checks
 
 Setup at SS has 0.5 ps of room, on ``store[0].store_column.select[11]`` to
 ``store[1].store_column.chain_register.port_register[2].word[203]`` (sign-off's SS report): a
-select register of column 0, clocked at 423.9 ps through channel 1's tap, fans out through two
-buffers to 61 loads and reaches a chain register clocked at 381.8 ps (1.368 ns less the period)
+select register of column 0, clocked at 423.9 ps through channel 1's tap, drives its path through
+two buffers of 27 and 34 loads and reaches a chain register clocked at 381.8 ps (1.368 ns less the period)
 through channel 3's tap, so the tree's skew between the taps takes 42 ps of the cycle. r27's bank
 read path to the race guard is no longer the worst.
