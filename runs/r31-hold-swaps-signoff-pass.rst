@@ -8,7 +8,8 @@ threads): hold swaps in shift and in func120 at FF, then setup swaps at SS. Then
 finishing steps and GDS (the platform flow's ``do-finish`` and ``do-gds`` on that build folder,
 07:47 to 07:55), the complete sign-off (07:55 to 08:12) and the own checks. The committed flow
 (commit d99d1c6) runs the same sessions in the same order after r29's ECO; no single ``make``
-from a clean checkout has built this database yet.
+from a clean checkout has built this database yet. Its layout picture is
+``r31-final.png``.
 
 The ECO's own lines::
 
