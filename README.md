@@ -116,7 +116,7 @@ placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin 
 are SIGNOFF OPEN or PARTIAL. CI's last landing took 1,268 s with its installs.
 
 `make signoff` rebuilds the flow to GDS from the committed files, runs the complete sign-off and
-then the project's own checks (2 h 13 min in all at fifteen cores in run r27; the touch-up rounds, their route and the swap rounds added since take about 35 minutes more, runs r29 and r31): the clock structure on the
+then the project's own checks (2 h 13 min in all at fifteen cores in run r27; the touch-up rounds, their route and the swap rounds added since take about 25 minutes more, runs r29 and r31): the clock structure on the
 routed database with its SPEF (`scripts/check_clocks.py`: skew, insertion through the mux and
 to the cfg registers, SLVT share), a four-state simulation of the final netlist, a shift through
 every scan chain, the mode-switch simulation with the layout's delays (`make mode-switch-sdf`),
