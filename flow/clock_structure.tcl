@@ -5,7 +5,7 @@
 # built here whole; the tree builder works only on the link clock's tap.
 
 # the flow sources this file inside a procedure, and the procedures below share these
-global db dbu cluster_size cluster_span branch_size branch_span row_height clones levels branches
+global db dbu cluster_size cluster_span branch_size branch_span row_height clones levels branches half_tap_loads
 
 set ::block [ord::get_db_block]
 set block $::block
@@ -405,7 +405,11 @@ proc macro_branches {tap inputs} {
 }
 
 # A tap's branches lie up to 100 um north and south of it. Each half gets a half-tap of its own at the
-# centre of its branches, so that no tap net runs the whole height of a channel.
+# centre of its branches, so that no tap net runs the whole height of a channel. A half with more than
+# half_tap_loads loads is split into groups of at most that many, nearest first, each with a half-tap of
+# its own: in run r31 channel 1's north half-tap drove 19 loads (138 um) and its branches took 90 to
+# 105 ps against 28 to 31 ps below the south one, which drove 4.
+set half_tap_loads 8
 proc half_taps {tap} {
   set driver [[$tap getFirstOutput] getInst]
   lassign [centre $driver] tap_x tap_y
@@ -415,21 +419,28 @@ proc half_taps {tap} {
     lassign [centre [$iterm getInst]] x y
     dict lappend halves [expr {$y >= $tap_y ? "north" : "south"}] $iterm
   }
+  set tap_name [driver_name $tap]
   dict for {half loads} $halves {
     if {![llength $loads]} continue
-    set points [lmap load $loads {centre [$load getInst]}]
-    lassign [cluster_centre $points] x y
-    set name "[driver_name $tap]_$half"
-    set inst [odb::dbInst_create $::block [master BUFx16f_ASAP7_75t_SL] $name]
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
-    foreach load $loads {
-      $load disconnect
-      $load connect $net
+    set groups [clusters $loads $::half_tap_loads [expr {1000 * $::dbu}]]
+    set index 0
+    foreach points $groups {
+      lassign [cluster_centre $points] x y
+      set name "${tap_name}_$half[expr {$index ? $index : ""}]"
+      set inst [odb::dbInst_create $::block [master BUFx16f_ASAP7_75t_SL] $name]
+      set net [odb::dbNet_create $::block ${name}_net]
+      $net setSigType CLOCK
+      foreach point $points {
+        set load [lindex $point 2]
+        $load disconnect
+        $load connect $net
+      }
+      [$inst findITerm A] connect $tap
+      [$inst findITerm Y] connect $net
+      place_at $inst $tap_x [expr {($tap_y + $y) / 2}]
+      incr index
     }
-    [$inst findITerm A] connect $tap
-    [$inst findITerm Y] connect $net
-    place_at $inst $tap_x [expr {($tap_y + $y) / 2}]
+    puts "clock_structure: $tap_name $half: [llength $loads] loads on $index half-taps"
   }
 }
 

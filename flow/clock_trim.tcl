@@ -112,3 +112,88 @@ dict for {name entry} $trim_means {
     [expr {$mean * 1e12}] [expr {$trim_latest * 1e12}]]
 }
 puts "clock_trim: $trim_added buffers"
+
+# Branch trim (specification, section Clock structure): below equal taps, the branches still differ
+# by their half-tap's load and their distance from it (run r31, routed: 27 to 105 ps from half-tap to
+# branch output, registers of one tap 73 to 178 ps after it). Each leaf branch's registers are
+# measured at SS with placement parasitics, and a branch more than trim_window ahead of the latest
+# one gets trim buffers in front of it, as many as its lead takes at the measured delay of one.
+# A macro branch is trimmed to macro_lead ahead of the registers, the lead that the banks' hold at
+# FF takes (specification, section Clock structure).
+set branch_step 15e-12
+set branch_trim_max 8
+set macro_lead 15e-12
+
+# sinks below a net, macro clock pins included
+proc branch_sinks {net} {
+  set sinks [trim_sinks $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend sinks [$iterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} { lappend sinks [$load getName] }
+      }
+    }
+  }
+  return $sinks
+}
+
+# leaf branches: branch and macro buffers below a core tap that drive no other branch
+set leaf_branches {}
+foreach inst [$trim_block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clk_core_tap_\w+_(branch|macro)[0-9]+$} $name -> kind]} continue
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {_(branch|macro)[0-9]+$} [[$iterm getInst] getName]]} { set leaf 0 }
+  }
+  if {$leaf && [llength [branch_sinks [[$inst findITerm Y] getNet]]]} { lappend leaf_branches [list $inst $kind [branch_sinks [[$inst findITerm Y] getNet]]] }
+}
+if {![llength $leaf_branches]} { error "clock_trim: no leaf branches" }
+
+set branch_added 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means {}
+  set latest 0.0
+  foreach entry $leaf_branches {
+    lassign $entry inst kind sinks
+    set mean [trim_mean $sinks]
+    lappend means $mean
+    if {$kind eq "branch"} { set latest [expr {max($latest, $mean)}] }
+  }
+  set added 0
+  set spread_low $latest
+  foreach entry $leaf_branches mean $means {
+    lassign $entry inst kind sinks
+    set target [expr {$kind eq "macro" ? $latest - $macro_lead : $latest}]
+    set spread_low [expr {min($spread_low, $mean)}]
+    if {$target - $mean <= $trim_window} continue
+    set name [$inst getName]
+    set have [llength [lsearch -all -glob [lmap i [$trim_block getInsts] {$i getName}] "${name}_trim*"]]
+    set count [expr {min(int(($target - $mean) / $branch_step), $branch_trim_max - $have)}]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set input [$inst findITerm A]
+      set upstream [$input getNet]
+      set buffer [odb::dbInst_create $trim_block $trim_master "${name}_trim[expr {$have + $i}]"]
+      set net [odb::dbNet_create $trim_block "${name}_trim[expr {$have + $i}]_net"]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts [format "clock_trim: branch pass %d, %d leaf branches, means %.1f to %.1f ps, %d buffers added" \
+    $pass [llength $leaf_branches] [expr {$spread_low * 1e12}] [expr {$latest * 1e12}] $added]
+  incr branch_added $added
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "clock_trim: $branch_added branch trim buffers"
