@@ -314,9 +314,10 @@ one gate (or level buffer) down, so that sinks are balanced by construction rath
        below the spine.
      - A sink joins its nearest tap
    * - Half-taps
-     - One ``BUFx16f`` for the branches north of a tap and one for those south of it, halfway to
-       their centre.
-     - No tap net runs the height of a channel
+     - ``BUFx16f`` for the branches north of a tap and for those south of it, halfway to their
+       centre; a half with more than eight loads is split, nearest first, into groups of at most
+       eight, each with a half-tap of its own.
+     - No tap net runs the height of a channel, no half-tap drives more than eight branches
    * - Branches
      - ``BUFx16f`` at the centre of at most 12 gate-level inputs within 50 um (half perimeter).
        Macro gates have branches of their own, at most two gates within 40 um.
@@ -330,6 +331,9 @@ one gate (or level buffer) down, so that sinks are balanced by construction rath
    * - Trim
      - ``BUFx4f`` in front of a tap's driver, one at a time, until the tap's mean register arrival
        is within 12 ps of the latest tap's (SS, placement parasitics, ``flow/clock_trim.tcl``).
+       Then ``BUFx4f`` in front of each leaf branch, as many as its lead over the latest branch
+       takes at 15 ps each (at most eight, three passes), until every branch's mean sink arrival
+       is within 12 ps of the latest branch's; a macro branch is trimmed to 15 ps ahead of it.
      - The only padding
 
 The cfg clock starts at the root net: the divider's flop and its test select sit beside the mux's
@@ -419,7 +423,13 @@ functional modes share every cell after the OR2.
 
 The limit is 80 ps. The taps agree within 12 ps after trim. The rest is the spread of wire lengths
 inside a tap (half-tap and branch nets of 30 to 100 um) and of gate loads (one macro pin against
-24 registers).
+24 registers). Run r31's routed tree showed the largest part of it below the half-taps: channel 1's
+north half-tap drove 19 loads over 138 um and its branches took 90 to 105 ps, against 28 to 31 ps
+below the south one with four loads, so that one tap's registers came 73 to 178 ps after it. Half-taps
+of at most eight loads and the branch trim answer that: on run r27's placement (record r33) the
+tree database reads 35.8 ps of core skew late and 29.9 ps early at SS, 48.1 / 39.3 ps at FF (the
+earlier tree: 85.1 / 72.6 ps at SS, 64.6 / 53.5 ps at FF), the latest branch's mean 416.4 ps and the
+earliest 401.8 ps after three passes and 111 trim buffers.
 
 On run r16's tree database the banks come about 8 ps ahead of the registers of their tap, not the
 10 to 30 ps that the plan allows (after routing in run r27 they came up to 107 ps behind; see the

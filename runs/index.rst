@@ -328,3 +328,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 10,044 cells, 45,410 macros
      - ``r31-hold-swaps-signoff-pass.rst``
+   * - r33
+     - 84a08e6's tree step on r27's placement (scratch folder)
+     - tree step, its hold repair, global routing (not routed in detail)
+     - -
+     - -
+     - -38.5 at FF before the tree step's repair (r27: -53.3); 3,032 cells (3,539)
+     - 25 track units (four threads)
+     - -
+     - -
+     - ``r33-half-tap-split-and-branch-trim.rst``
