@@ -79,6 +79,7 @@ mode-switch-sdf-case:
 	  --out build/checks/mode_switch_sdf_case; test $$? -eq 1
 
 layout-image:
+	@mkdir -p build/checks
 	openroad -python -exit -no_init scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $(CURDIR)/build/checks/final.png
 
 include flow/views.mk

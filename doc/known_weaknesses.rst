@@ -37,27 +37,31 @@ Clock structure
 Since run r16 the tree step builds every clock itself (specification, section Clock structure).
 Its own weaknesses:
 
-- Skew: on run r27's final database the earliest core sink is a chain register of column 1
-  (376.2 ps at SS) and the latest the column's bank (483.4 ps), and the clock of column 2's bank 0
-  arrives 82 ps after that of the race-guard register that its read path reaches, which misses
-  setup at SS by 3.1 ps. The macro branches reach the banks late against the registers around
-  them; the other banks' figures were not read. Cause, read on r27's final database: the banks'
-  clock pins lie at the die's north and south edges (y = 201.8 and 1.8 um), so each macro branch
-  buffer, placed at the centre of its two gates, sits there too, and the half-tap step, which runs
-  after the macro branches are made, hangs them on the half-tap nets as their farthest loads
-  (``clk_core_tap_channel2_north_net``: 135.0 um half-perimeter, the macro branch 75 um from its
-  driver; channel 1's north and south half-tap nets 137.9 and 144.7 um). The structure's intended
-  30 ps lead of the banks becomes a lag of about 80 to 107 ps. Driving each macro branch from its
-  tap ahead of the half-taps, with the branch buffer at the tap end of the long wire, was tried on
-  r27's placement and judged at the tree database (record r30: the banks 17.6 ps ahead of the
-  registers at the median, the latest 30 ps earlier, 702 fewer hold cells); it has not been routed
-  and is not in the flow.
+- Skew: the branch trim (records r33 and r34) balances the leaf branches' mean sink arrivals at SS
+  with placement parasitics. On run r34's routed database core skew is 65.0 ps at SS but 81.1 ps
+  at FF (limit 80): the sampler's ``stage8`` registers are the latest sinks at both corners (349.0
+  ps at FF) and their branch sets the trim's aim for every other; column 1's chain registers are
+  the earliest at FF (267.9 ps). Trim buffers and wires scale between the corners otherwise than
+  gates and branch buffers do, so a spread balanced at SS comes out 16 ps wider at FF. Not tried:
+  speeding up the latest branch before the trim, or trimming against both corners. The trim only
+  adds delay: a branch later than the aim stays where it is, and the banks come 1.4 ps ahead of
+  the registers at the median on the tree database, not the 15 ps aimed at.
+- Before the branch trim (runs r27 to r32) the earliest core sink was a chain register of column 1
+  (376 ps at SS) and the latest the column's bank (483 ps): channel 1's north half-tap drove 19
+  loads over 138 um and its branches took 90 to 105 ps against 28 to 31 ps below the south one
+  (record r33), and the macro branches hung on the half-taps as their farthest loads (the banks'
+  clock pins lie at the die's north and south edges). Driving each macro branch from its tap
+  (record r30, tree database only) is not in the flow.
 - Insertion through the mux misses its limit (439.5 ps at SS on the tree database of run r16,
-  limit 350 ps), and so does insertion to the cfg registers (423.0 ps, limit 420 ps). The trunk from
-  the mux at the pins to the farthest taps takes about 170 ps, and the three levels below a tap
-  about 130 ps.
-- The banks lead their registers by about 8 ps, not the 10 to 30 ps that the plan allows, so
-  their hold at FF is closed by delay cells on the write data (3,394 at FF on that database).
+  472.1 ps routed in run r34, limit 350 ps), and so does insertion to the cfg registers (423.0 ps
+  on r16's tree database, 457.1 ps routed in r34, limit 420 ps). The trunk from the mux at the pins
+  to the farthest taps takes about 170 ps, and the three levels below a tap about 130 ps. On the
+  cfg clock (run r31's routed database, the same tree as r34's) the divider's select drives at
+  178 ps, and the root, the repeater and the tap take 25, 77 and 83 ps to carry it about 280 um to
+  the east region.
+- The banks do not lead their registers by the 10 to 30 ps that the plan allows (1.4 ps at the
+  median on run r34's tree database), so their hold at FF is closed by delay cells on the write
+  data (3,032 at FF after the tree in run r34).
 - Tap trim measures with placement parasitics and clock wires estimated on M5. The routed clock
   nets run on M2 to M7 without a wider rule, so the taps' agreement after routing is only as good
   as that estimate.

@@ -338,3 +338,23 @@ overflow is the global router's. A dash means the stage was not reached.
      - -
      - -
      - ``r33-half-tap-split-and-branch-trim.rst``
+   * - r32
+     - 43741c6, clean checkout, one ``make signoff``
+     - GDS, complete sign-off (SIGNOFF PASS), own checks, views
+     - +0.5 (routed, sign-off)
+     - 0
+     - +7.4 in shift at FF (+10.0 in func120)
+     - 23 track units
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 10,044 cells, 45,410 macros
+     - ``r32-clean-build-signoff-pass.rst``
+   * - r34
+     - 84a08e6, clean checkout, one ``make signoff``
+     - GDS, complete sign-off (SIGNOFF PASS), own checks, views
+     - +3.4 (routed, sign-off)
+     - 0
+     - +10.0 at FF in every mode
+     - 25 track units
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 9,962 cells, 45,410 macros
+     - ``r34-clean-build-branch-trim.rst``

@@ -10,27 +10,27 @@ gives each output pixel an affine source point from a double-buffered per-band t
 1,014 MHz (120 Hz) or 760.5 MHz (90 Hz). It is a flat ASAP7 block of 504.52 x 203.04 um,
 timed at the SS corner (0.63 V, 100 C).
 
-![Routed layout: banks in blue, flip-flops in orange, clock cells in red, other cells in green (run r31)](runs/r31-final.png)
+![Routed layout: banks in blue, flip-flops in orange, clock cells in red, other cells in green (run r34)](runs/r34-final.png)
 
 The design is given in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, what the chip needs from the block in `doc/integration.rst`, the review
 findings in `doc/design_review.rst` and the known weaknesses in `doc/known_weaknesses.rst`.
 Runs are recorded in `runs/` (`runs/index.rst`).
 
-**Sign-off passes on run r31's database; the block still misses its own clock targets.** Run r31
-gives `SIGNOFF PASS lsr: 27 passed` (setup +0.5 ps at SS, hold +7.4 ps at FF, slew and capacitance
-within their limits, DRC, LVS and the rest passing). It was built in steps: run r27 (one
-uninterrupted `make signoff` from a clean checkout of commit ee9b69d) up to the routed database,
-run r29 (the ECO of commit 6362649 on r27's build folder) and run r31 (the swap rounds of commit
-f1b97f6 on r29's ECO result). The committed flow (commit d99d1c6) runs the same sessions in the
-same order, but no single `make signoff` from a clean checkout has yet built it. The project's own
-clock check misses core skew (107.1 ps, limit 80), core insertion (483.1 ps, limit 350) and cfg
-insertion (458.5 ps, limit 420) at SS (`signoff/pending`). Release 1.0 (tag `v1.0`) is run r23
-of commit 949750c, SIGNOFF OPEN; its views come from r23's routed database.
+**Sign-off passes from a clean checkout; the block is not signed off, since the own clock check
+still misses three targets.** Run r34, one uninterrupted `make signoff` from a clean checkout of
+commit 84a08e6 (the committed flow), gives `SIGNOFF PASS lsr: 27 passed` (setup +3.4 ps at SS,
+hold +10.0 ps at FF, slew and capacitance within their limits, DRC, LVS and the rest passing). Its
+own clock check meets core skew at SS (65.0 ps, limit 80) but misses it at FF (81.1 ps), and
+misses core insertion (472.1 ps at SS, limit 350) and cfg insertion (457.1 ps at SS, limit 420),
+each after three attempts (`signoff/pending`). Run r32, the same make on commit 43741c6 (the flow
+before the branch trim), reproduced run r31's database figure for figure with SIGNOFF PASS and
+core skew 107.1 ps. Release 1.0 (tag `v1.0`) is run r23 of commit 949750c, SIGNOFF OPEN; its
+views come from r23's routed database. Run r34's routed database is the base for the hand-off.
 
 ## Targets and results
 
-Figures of run r31 (the flow of commit d99d1c6, built in steps from run r27, see above) unless another run is named; r27 is commit ee9b69d, r23 is commit 949750c (release 1.0), r18 is commit 5dc520b.
+Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) unless another run is named; r32 is commit 43741c6 (the same make, the flow before the branch trim; r31 is the same database built in steps), r27 is commit ee9b69d, r23 is commit 949750c (release 1.0), r18 is commit 5dc520b.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,28 +39,28 @@ Figures of run r31 (the flow of commit d99d1c6, built in steps from run r27, see
 | Outline | 52% utilization at 2.5:1, at most 102,438 um2 | core 502.362 x 200.88 um, die 504.52 x 203.04 um (102,437.7 um2): passes | r27 |
 | Throughput | 786 Mpixel/s | 786.6 Mpixel/s | r27 |
 | Line start to first pixel at the east pins | 13 core cycles at most, equal in both modes | 13 in func120 and in func90, every line measured | bench, commit 5dc520b |
-| Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.6 ps at SS, 492.5 against 490.4 ps at FF, 72 switches | r31 |
+| Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.9 ps at SS, 492.5 against 490.6 ps at FF, 72 switches | r34 |
 | Lines after a mode switch without a race flag | the first 12 | met on RTL, the synthesized and the final netlist (`test=switch`) | r27 |
 | Bench runs on RTL | all pass | all pass | r27 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 20 of 20 (survivors in `doc/known_weaknesses.rst`) | r27 |
 | Line and branch coverage | 90% | passes (99.7% lines, 98.3% branches) | r27 |
-| Setup, routed, SS, func120 / func90 | 0 | met: +0.5 ps in func120 at SS, +104.0 at TT, +158.2 at FF; func90 +328.5 ps at SS (r27: -3.1 ps) | r31, r27 |
-| Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r31 |
-| Hold, routed, shift | 0 | met at SS, TT and FF (+7.4 ps at FF; r29: -0.018 ps, r23: -12.1 ps) | r31, r29, r23 |
-| Core insertion through the mux, SS | 350 ps | 483.1 ps at SS, 360.2 ps at FF (r18: 480.2 / 350.0 ps) | r31, r18 |
-| Insertion to the cfg registers, SS | 420 ps | 458.5 ps (r27: 471.8 ps; r23: 497.0 ps; r18: 417.7 ps, passed) | r31, r27, r23, r18 |
-| Core skew, every sink with macros | 80 ps | 107.1 ps at SS, 108.9 ps at FF (r18: 93.5 / 92.4 ps) | r31, r18 |
-| Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r31 |
-| Slew / capacitance | 0.32 ns / Liberty's | within the limits at every pin, mode and corner (r27: slew over at 20 / 1 / 0 pins at SS / TT / FF; r23: 92 / 46 / 49) | r31, r27, r23 |
-| SLVT share of cells | 25% at most | 9.10% | r31 |
-| Global routing | no overflow | 23 track units over after the extra iterations, 1,986,314 um | r27 |
-| Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r31 |
-| Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r31 |
-| Power | | 96.5 mW, passes its limit (estimate) | r27 |
-| Four-state simulation after reset | no unknown control output | every control output known after reset | r31 |
-| Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r31 |
+| Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps) | r34, r32, r27 |
+| Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r34 |
+| Hold, routed, shift | 0 | met at SS, TT and FF (+10.0 ps at FF; r32: +7.4 ps, r29: -0.018 ps, r23: -12.1 ps) | r34, r32, r29, r23 |
+| Core insertion through the mux, SS | 350 ps | 472.1 ps at SS, 349.0 ps at FF (r32: 483.1 / 360.2 ps; r18: 480.2 / 350.0 ps) | r34, r32, r18 |
+| Insertion to the cfg registers, SS | 420 ps | 457.1 ps (r32: 458.5 ps; r27: 471.8 ps; r23: 497.0 ps; r18: 417.7 ps, passed) | r34, r32, r27, r23, r18 |
+| Core skew, every sink with macros | 80 ps | 65.0 ps at SS (passes), 81.1 ps at FF (fails by 1.1 ps); r32: 107.1 / 108.9 ps; r18: 93.5 / 92.4 ps | r34, r32, r18 |
+| Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r34 |
+| Slew / capacitance | 0.32 ns / Liberty's | within the limits at every pin, mode and corner (r27: slew over at 20 / 1 / 0 pins at SS / TT / FF; r23: 92 / 46 / 49) | r34, r27, r23 |
+| SLVT share of cells | 25% at most | 9.45% | r34 |
+| Global routing | no overflow | 25 track units over after the extra iterations, 1,993,675 um (r27: 23) | r34, r27 |
+| Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r34 |
+| Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
+| Power | | 96.45 mW, passes its limit (estimate) | r34 |
+| Four-state simulation after reset | no unknown control output | every control output known after reset | r34 |
+| Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r34 |
 | Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; timed against the block (`make views-compare`): up to 27.5 ps optimistic for input hold, and earliest output arrivals up to 127.8 ps late (`s_axi_rvalid`; every other port at most 33.2 ps), so flat timing across the boundary (r31: the same within 0.2 ps) | r27, r31 |
-| Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed; r27: OPEN, slack and electrical) | r31, r27 |
+| Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) from a clean checkout (r32: the same; r27: OPEN, slack and electrical) | r34, r32, r27 |
 
 Figures on paths through the SRAM macros, the power and the IR drop rest on the kit's
 typical-only SRAM views and are estimates.
@@ -79,23 +79,23 @@ a review or a failing test. Changes since the freeze:
 
 ## Status
 
-Closed in sign-off on run r31's database: function on RTL and both netlists, throughput, latency,
-the mode switch, the outline, setup and hold in every mode and corner, slew and capacitance,
-routing, DRC and LVS, the power grid, scan shift, clock slew and the port budgets.
+Closed in sign-off on run r34's database, built by one `make signoff` from a clean checkout:
+function on RTL and both netlists, throughput, latency, the mode switch, the outline, setup and
+hold in every mode and corner, slew and capacitance, routing, DRC and LVS, the power grid, scan
+shift, clock slew and the port budgets.
 
-Open (each in `signoff/pending` with its figure and cause): core skew, core insertion and cfg
-insertion (own check). The banks' macro branches hang on the half-taps as their farthest loads and
-reach the banks up to 107 ps after the registers around them (known weaknesses, Clock structure;
-a change judged at the tree database, record r30, is not yet in the flow), and the trunk sets a
-floor of about 410 ps on the core insertion (record r16). Setup at SS has 0.5 ps of room. No
-uninterrupted `make signoff` from a clean checkout has built the committed flow yet.
+Not signed off (each in `signoff/pending` with its figure and cause, after three attempts each):
+core skew at FF (81.1 ps against 80; 65.0 ps at SS passes: the branch trim balances at SS only,
+record r34), core insertion at SS (472.1 ps against 350: the trunk from the mux at the pins sets a
+floor of about 410 ps, record r16) and cfg insertion at SS (457.1 ps against 420: the run from the
+pins to the east region). Setup at SS has 3.4 ps of room.
 
 Since release 1.0 (tag `v1.0`): the ECO and the hold repair after the tree read parasitics before
 their SDC, as sign-off does (the cause of r23's shift hold miss); the ECO's design round splits the
 long nets that `repair_design` leaves over the slew limit; its reroute keeps the clock nets' wires;
 touch-up rounds after the reroute repair against the rerouted block's SPEF and route only the nets
 that they change; and hold swaps take the last hold misses' cells one threshold-voltage step
-slower (known weaknesses, Timing ECO; records r27 to r31).
+slower (known weaknesses, Timing ECO; records r27 to r31); half-taps drive at most eight loads and a branch trim balances the leaf branches at SS (records r33 and r34).
 
 ## Tools
 
@@ -116,7 +116,7 @@ placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin 
 are SIGNOFF OPEN or PARTIAL. CI's last landing took 1,268 s with its installs.
 
 `make signoff` rebuilds the flow to GDS from the committed files, runs the complete sign-off and
-then the project's own checks (2 h 13 min in all at fifteen cores in run r27; the touch-up rounds, their route and the swap rounds added since take about 25 minutes more, runs r29 and r31): the clock structure on the
+then the project's own checks (2 h 13 min in all at fifteen cores in run r27; the touch-up rounds, their route and the swap rounds added since take about 25 minutes more, runs r29 and r31; runs r32 and r34 shared the machine and took about 3 h 20 min each): the clock structure on the
 routed database with its SPEF (`scripts/check_clocks.py`: skew, insertion through the mux and
 to the cfg registers, SLVT share), a four-state simulation of the final netlist, a shift through
 every scan chain, the mode-switch simulation with the layout's delays (`make mode-switch-sdf`),
