@@ -64,7 +64,9 @@ Its own weaknesses:
   data (3,032 at FF after the tree in run r34).
 - Tap trim measures with placement parasitics and clock wires estimated on M5. The routed clock
   nets run on M2 to M7 without a wider rule, so the taps' agreement after routing is only as good
-  as that estimate.
+  as that estimate: on run r34's routed database the taps' outputs lie 29 ps apart at SS (channel
+  2, with five trim buffers, earliest; channel 3 latest), against 12 ps on placement parasitics,
+  and the registers' medians per tap 34 ps apart, about half of the routed core skew.
 - The trunk nets keep the default rule. The specification's wider rule on upper layers for the
   trunk alone is not applied.
 - Clock gates are cloned by the structure (1,211 copies). Each copy takes its gate's enable and

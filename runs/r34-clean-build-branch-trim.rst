@@ -119,3 +119,15 @@ aim of every other branch; at FF the trim buffers and the wires scale differentl
 and the branch buffers, and the spread comes out 16 ps wider than at SS. Not tried: speeding up
 the sampler's branch (the latest at both corners) ahead of the trim, which would lower both the
 aim and the insertion, or trimming at both corners.
+
+Where the routed skew comes from, read on r34's final database with its SPEF (func120 at SS, the
+probe session of record r33 again, every core sink's path driver by driver): the taps' outputs lie
+within 306.1 ps (channel 2, behind its five tap trim buffers) and 335.5 ps (channel 3), 29 ps apart,
+though the tap trim left them within 12 ps on placement parasitics; the registers' median per tap
+runs from 426.7 ps (channel 2) to 460.4 ps (channel 3); inside one tap the registers spread 20 to
+47 ps, and a register comes 89.7 to 139.0 ps after its tap. Most of the 65.0 ps is therefore
+between taps: the trunk's routed wires are slower than their estimate on M5, and the tap with
+the most trim (whose delay is in cells, not in wire) gains on the others. Not tried: trimming the
+taps on global routing's parasitics, or the trunk on upper layers with a wider rule (known
+weaknesses, Clock structure).
+
