@@ -93,6 +93,11 @@ at SS with global-route parasitics). Since run r15 clock nets may use M2 to M7 w
 non-default rule, and the router's pin access ahead of global routing is left out. The pin
 access was not tried alone.
 
+Global routing still ends over capacity: 25 track units after its ten extra iterations in run r34
+(M6 13, M2 6, M4 6; r27 and r32: 23), against the target of none. Detailed routing clears them
+(0 violations) and sign-off's routing check passes; where the overflowing gcells lie was not read
+in these runs.
+
 Detailed routing stops after eight iterations. Antenna repair after detailed routing is left
 out, and the kit has no antenna rules.
 

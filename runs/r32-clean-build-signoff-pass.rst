@@ -3,7 +3,7 @@ r32: the committed flow of run r31 from a clean checkout, SIGNOFF PASS
 
 Run r32 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 43741c6 with an
 empty build folder and an empty home folder, without interruption (08:54 UTC on 2026-12-25 to the
-end of the own checks and views at about 12:15). Routing and the ECO ran at 14 threads as pinned.
+end of the own checks and views at 12:11). Routing and the ECO ran at 14 threads as pinned.
 From 09:10 run r34 shared the machine (two routes and two ECOs side by side, a load of up to 25 on
 15 cores), so the stage times below are longer than the flow needs alone (run r27: 2 h 13 min to
 the end of sign-off).

@@ -3,7 +3,7 @@ r34: half-tap split and branch trim from a clean checkout, SIGNOFF PASS, core sk
 
 Run r34 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 84a08e6 (the tree
 step of record r33 on the flow of run r32) with an empty build folder, without interruption
-(09:10 UTC on 2026-12-25 to the end of the own checks and views at about 12:30). Routing and the ECO
+(09:10 UTC on 2026-12-25 to the end of the own checks and views at 12:30). Routing and the ECO
 ran at 14 threads as pinned; until 12:10 run r32 shared the machine (a load of up to 25 on 15
 cores), so its stage times are longer than the flow needs alone. Its layout picture is
 ``r34-final.png``.
