@@ -98,9 +98,13 @@ at most 23.3 ps in the functional modes), the input hold limits up to 27.5 ps op
 (``link_data[60]``, shift at SS), the earliest output arrivals up to 127.8 ps late
 (``s_axi_rvalid``, func90 at SS; 65.7 ps at FF; every other port at most 33.2 ps) and the latest
 from 1.8 ps early to 8.5 ps late. Hold across the block's boundary must therefore be timed flat
-with ``lsr.v`` and ``lsr.spef``. Run r31's views (the database that passes sign-off) compare the same
+with ``lsr.v`` and ``lsr.spef``. Run r31's views compare the same
 way within 0.2 ps of r27's figures (``s_axi_rvalid``'s earliest arrival 127.6 ps late, input hold
-limits up to 27.5 ps optimistic). A hold margin of 35 ps covers every compared hold limit and earliest arrival except
+limits up to 27.5 ps optimistic). Run r34's views (the hand-off database: one ``make signoff``
+from a clean checkout, SIGNOFF PASS) compare with input setup limits up to 37.1 ps optimistic
+(``scan_in[5]``, shift at SS), input hold limits up to 28.0 ps optimistic (``link_data[60]``,
+shift at SS), the earliest output arrivals up to 124.6 ps late (``s_axi_rvalid``, func90 at SS;
+64.0 ps at FF; every other port at most 33.1 ps) and the latest from 1.9 ps early to 8.5 ps late. A hold margin of 35 ps covers every compared hold limit and earliest arrival except
 ``s_axi_rvalid``'s earliest arrival, which needs 130 ps.
 
 Clocks

@@ -105,6 +105,11 @@ Own checks
   SLVT share 9.45% (limit 25%; passes).
 - Four-state simulation of the final netlist: every control output known after reset.
 - Scan shift: 16 chains shift as described (777 cycles).
+- Views (``make views``) written; ``make views-compare`` on them (12:30 to 12:36 UTC, 104 port
+  figures): input setup limits up to 37.1 ps optimistic (``scan_in[5]``, shift at SS), input hold
+  limits up to 28.0 ps optimistic (``link_data[60]``, shift at SS), earliest output arrivals up to
+  124.6 ps late (``s_axi_rvalid``, func90 at SS; every other port at most 33.1 ps); r31: 36.3,
+  27.5 and 127.6 ps.
 - Mode switch with the layout's delays: narrowest mux output phase 489.8 ps against 485.9 ps at
   SS, 492.5 ps against 490.6 ps at FF, 36 switches each way, 160 ``clk_sel`` changes; passes.
 

@@ -59,7 +59,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Power | | 96.45 mW, passes its limit (estimate) | r34 |
 | Four-state simulation after reset | no unknown control output | every control output known after reset | r34 |
 | Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r34 |
-| Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; timed against the block (`make views-compare`): up to 27.5 ps optimistic for input hold, and earliest output arrivals up to 127.8 ps late (`s_axi_rvalid`; every other port at most 33.2 ps), so flat timing across the boundary (r31: the same within 0.2 ps) | r27, r31 |
+| Hand-off views | GDS, LEF, Liberty of the modes at SS and FF, netlist, SPEF, SDC, pin order | written by `make views`, each timing view in a session of its own; timed against the block (`make views-compare`): up to 27.5 ps optimistic for input hold, and earliest output arrivals up to 127.8 ps late (`s_axi_rvalid`; every other port at most 33.2 ps), so flat timing across the boundary (r31: the same within 0.2 ps; r34: hold limits up to 28.0 ps optimistic, `s_axi_rvalid`'s earliest arrival 124.6 ps late, every other port at most 33.1 ps) | r27, r31, r34 |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) from a clean checkout (r32: the same; r27: OPEN, slack and electrical) | r34, r32, r27 |
 
 Figures on paths through the SRAM macros, the power and the IR drop rest on the kit's
