@@ -9,11 +9,12 @@ sit. Power enters on M8 and M9 straps that cover the block. The ports, registers
 outcome of every collision are given in the interface document, and the design in the
 specification.
 
-The block is not signed off. Run r23 (commit 949750c, from a clean checkout and an empty build
-folder) is release 1.0 and the last complete sign-off, SIGNOFF OPEN with slack and electrical
-open; every clock is distributed by a designed structure (specification, section Clock
-structure). Run r18 (commit 5dc520b) had lower skew and cfg insertion (README, section Targets
-and results). Figures below that name an older run (r15, r16) were not measured again on the
+The block is not signed off: run r34 (commit 84a08e6, one ``make signoff`` from a clean
+checkout and an empty build folder) passes the complete sign-off (SIGNOFF PASS), but the
+project's own clock check misses core skew at FF (81.1 ps, limit 80), core insertion (472.1 ps at
+SS, limit 350) and cfg insertion (457.1 ps at SS, limit 420). r34's routed database is the base
+for the hand-off. Release 1.0 (run r23, commit 949750c) was SIGNOFF OPEN. Every clock is
+distributed by a designed structure (specification, section Clock structure). Figures below that name an older run (r15, r16) were not measured again on the
 structure; each names its run.
 
 The kit's SRAM views are typical only. The mode constraints derate the macros' cell delays by
@@ -211,10 +212,11 @@ that database with the gates and pin buffers as the flow now builds them.
      - 64.7 ps
      - 80 ps
 
-func90 shares every cell after the OR2 with func120 and reads the same skew. Routed figures of
-the structure are not yet available. Run r15's routed tree, from the tree builder, gave a core
-insertion of 772.7 ps at SS, and ``cfg_clk_out`` reached its pin about 421 ps after ``clk_a``
-at SS and about 259 ps at FF.
+func90 shares every cell after the OR2 with func120 and reads the same skew. Routed, on run
+r34's final database with its SPEF: core insertion 472.1 ps at SS and 349.0 ps at FF, cfg
+insertion 457.1 / 327.7 ps, core skew 65.0 ps at SS and 81.1 ps at FF; ``cfg_clk_out`` reaches
+its pin 449.2 ps (rise) after ``clk_a`` at SS and 318.9 ps at FF at a 4 fF load (the views'
+figures, ``make views``).
 
 Clock select
 ~~~~~~~~~~~~
@@ -488,12 +490,12 @@ The block is not signed off. Every check that the sign-off leaves open stands in
 structure and the views are listed in the known weaknesses document (sections Clock structure,
 Hold, and Checks and views). These bear on the chip:
 
-- The insertion through the mux misses its limit: 490.9 ps at SS in run r23 (480.2 ps in run
-  r18; limit 350 ps), and the insertion to the cfg registers 497.0 ps (417.7 ps in r18; limit
-  420 ps). The chip's clock tree must balance against the block's arrivals, not against these
+- The insertion through the mux misses its limit: 472.1 ps at SS in run r34 (490.9 ps in run
+  r23, 480.2 ps in run r18; limit 350 ps), and the insertion to the cfg registers 457.1 ps
+  (497.0 ps in r23, 417.7 ps in r18; limit 420 ps). The chip's clock tree must balance against the block's arrivals, not against these
   limits.
-- Routed, the structure passes sign-off's clock slew, port skew and tree checks (runs r18, r20
-  and r23). The port slacks, power and IR drop figures above that name run r15 were not measured
+- Routed, the structure passes sign-off's clock slew, port skew and tree checks (runs r18, r20,
+  r23, r32 and r34). The port slacks, power and IR drop figures above that name run r15 were not measured
   again. In run r23's sign-off the output setup and output hold items passed in every mode and
   corner, power (96.5 mW) and IR drop passed; input ports are timed within the setup and hold
   items, where the host inputs ``s_axi_wdata`` and ``s_axi_wstrb`` miss hold in shift at FF by up
