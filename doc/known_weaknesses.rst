@@ -66,7 +66,9 @@ Its own weaknesses:
   nets run on M2 to M7 without a wider rule, so the taps' agreement after routing is only as good
   as that estimate: on run r34's routed database the taps' outputs lie 29 ps apart at SS (channel
   2, with five trim buffers, earliest; channel 3 latest), against 12 ps on placement parasitics,
-  and the registers' medians per tap 34 ps apart, about half of the routed core skew.
+  and the registers' medians per tap 34 ps apart, about half of the routed core skew. Routing
+  adds 9 ps to channel 2's tap, whose short trunk leaves its delay in trim cells, and 31 to 44 ps
+  to the other taps, whose trunk nets the M5 estimate reads as too fast (record r34).
 - The trunk nets keep the default rule. The specification's wider rule on upper layers for the
   trunk alone is not applied.
 - Clock gates are cloned by the structure (1,211 copies). Each copy takes its gate's enable and

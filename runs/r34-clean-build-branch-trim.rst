@@ -132,7 +132,13 @@ though the tap trim left them within 12 ps on placement parasitics; the register
 runs from 426.7 ps (channel 2) to 460.4 ps (channel 3); inside one tap the registers spread 20 to
 47 ps, and a register comes 89.7 to 139.0 ps after its tap. Most of the 65.0 ps is therefore
 between taps: the trunk's routed wires are slower than their estimate on M5, and the tap with
-the most trim (whose delay is in cells, not in wire) gains on the others. Not tried: trimming the
-taps on global routing's parasitics, or the trunk on upper layers with a wider rule (known
+the most trim (whose delay is in cells, not in wire) gains on the others. Read again on r34's
+global-route database with placement parasitics and clock wires on M5, as the tap trim reads
+them, the taps' outputs lie within 287.4 and 299.5 ps, channel 2 among the latest (297.1 ps):
+routing adds 9.0 ps to channel 2's tap (the shortest trunk, its delay in the trim cells) and 31.3
+to 43.8 ps to the other five (trunk nets of about 100 to 140 um). Global routing's own parasitics
+could not be read on that database (``estimate_parasitics -global_routing`` after
+``read_guides`` stopped with a segmentation fault in a one-off session). Not tried: trimming the
+taps on routed or global-route parasitics, or the trunk on upper layers with a wider rule (known
 weaknesses, Clock structure).
 
