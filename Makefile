@@ -107,8 +107,11 @@ wire-probe:
 
 include flow/views.mk
 
-# complete sign-off, hours; the own checks run after it whatever its verdict
+# complete sign-off, hours; the own checks run after it whatever its verdict, and the target fails
+# when either fails
 SIGNOFF_ARGS ?=
 signoff: flow-final
-	-$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/lsr
-	$(MAKE) -k final-clock-check four-state scan-shift mode-switch-sdf views
+	verdict=0; $(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/lsr || verdict=$$?; \
+	checks=0; $(MAKE) -k final-clock-check four-state scan-shift mode-switch-sdf views || checks=$$?; \
+	if [ $$verdict -ne 0 ]; then echo "signoff: sign-off exited with status $$verdict"; exit 1; fi; \
+	exit $$checks

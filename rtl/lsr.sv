@@ -105,6 +105,9 @@ module lsr (
   logic          host_ack;
   logic          host_err;
   logic [31:0]   host_rdata;
+  logic          host_in_reset;
+  logic          jump_request_core;
+  logic          host_req_core;
   logic [63:0]   band_sel;
   logic [63:0]   band_ready;
   logic [15:0]   update_state;
@@ -223,11 +226,22 @@ module lsr (
 
   end
 
+  // host requests into the core
+  // The host registers are reset on clk_cfg edges, and at power-on the first of them comes after the
+  // core has left its reset, so the core ignores their requests while the host domain is in reset.
+  // The host reset is asserted asynchronously and is registered once before it gates them.
+  always_ff @(posedge clk_core) begin
+    host_in_reset <= rst_cfg;
+  end
+
+  assign jump_request_core = jump_request && !host_in_reset;
+  assign host_req_core = host_req && !host_in_reset;
+
   // scan and sample
   lsr_scan_timing scan_timing (
     .clk          (clk_core),
     .reset        (rst_core),
-    .jump_request (jump_request),
+    .jump_request (jump_request_core),
     .jump_line    (jump_line),
     .scan_h       (scan_h),
     .scan_row     (scan_row),
@@ -244,7 +258,7 @@ module lsr (
     .band_read    (band_read),
     .band_index   (band_index),
     .band_data    (band_data),
-    .host_req     (host_req),
+    .host_req     (host_req_core),
     .host_we      (host_we),
     .host_entry   (host_entry),
     .host_half    (host_half),

@@ -132,15 +132,18 @@ module lsr_coord (
 
   lsr_clock_gate coef_gate (
     .clk         (clk),
-    .enable      (line_update | entry_high),
+    .enable      (reset | line_update | entry_high),
     .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );
 
-  // an overflowing sum is stored anyway, because the outside flag stays set until the next band
-  // load and the wrapped value never reaches a pixel
+  // An overflowing sum is stored anyway, because the outside flag stays set until the next band
+  // load and the wrapped value never reaches a pixel. A core reset sets the flag too, so the lines
+  // before the first band load are black and fetch nothing.
   always_ff @(posedge coef_clk) begin
-    if (line_update) begin
+    if (reset) begin
+      line_outside <= 1'b1;
+    end else if (line_update) begin
       if (band_start) begin
         line_u <= band_data[23:0];
         line_v <= band_data[47:24];

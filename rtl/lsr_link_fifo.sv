@@ -17,9 +17,6 @@ module lsr_link_fifo (
   logic        arrival_valid;
   logic        arrival_clk;
   logic [61:0] arrival_pair;
-  logic        link_valid;
-  logic        link_clk;
-  logic [61:0] link_pair;
   logic [6:0]  write_count;
   logic [6:0]  write_next;
   logic [6:0]  write_gray;
@@ -38,12 +35,10 @@ module lsr_link_fifo (
   logic        overflow_edge;
   logic        overflow_edge_held;
 
-  // link input registers
-  // Neither stage is reset. The write reset leaves its synchronizer two edges after the pin rises, and
-  // the extra stage carries the pair taken on the first of them to the first write that it allows.
+  // link input register
+  // It is not reset, and a pair that it takes while the write side is in reset is not written.
   always_ff @(posedge wr_clk) begin
     arrival_valid <= link_data[60];
-    link_valid <= arrival_valid;
   end
 
   lsr_clock_gate arrival_gate (
@@ -57,21 +52,10 @@ module lsr_link_fifo (
     arrival_pair <= {link_data[62:61], link_data[59:0]};
   end
 
-  lsr_clock_gate link_gate (
-    .clk         (wr_clk),
-    .enable      (arrival_valid),
-    .test_enable (scan_en),
-    .gated_clk   (link_clk)
-  );
-
-  always_ff @(posedge link_clk) begin
-    link_pair <= arrival_pair;
-  end
-
   // write pointer
   assign fifo_full = write_gray == {~read_gray_sync[6:5], read_gray_sync[4:0]};
-  assign write_enable = link_valid && !fifo_full && !wr_reset;
-  assign pair_lost = link_valid && fifo_full;
+  assign write_enable = arrival_valid && !fifo_full && !wr_reset;
+  assign pair_lost = arrival_valid && fifo_full;
   assign write_next = write_count + 7'd1;
 
   always_ff @(posedge wr_clk) begin
@@ -109,7 +93,7 @@ module lsr_link_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      pair <= link_pair;
+      pair <= arrival_pair;
     end
 
     assign entry_word[index] = pair;

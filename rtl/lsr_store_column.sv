@@ -37,6 +37,7 @@ module lsr_store_column #(
   logic [3:0]        sram_write;
   logic [3:0][7:0]   sram_address;
   logic [3:0][255:0] read_data;
+  logic [3:0][255:0] bank_word;
   logic [3:0][3:0]   select;
   // Kept as nets so that synthesis cannot merge the OR trees of neighbouring columns: merged, the
   // read data of columns 0 and 3 ran to the channels of columns 1 and 2, which overflowed in global
@@ -191,15 +192,38 @@ module lsr_store_column #(
       .write_data   (slot_data[bank/2]),
       .read_data    (read_data[bank])
     );
+
+    // Word 319 ends a row, and when its last pair comes just before line y - 5 starts, the word is
+    // still in the packer's output or in its slot at the first reads of that line. A read of the
+    // phase-7 banks therefore takes the newest word for its address: the packer's, else the slot's,
+    // else the bank's. Every other word of a row is written at least 8.9 ns earlier, in time.
+    if (COLUMN == 3 && bank >= 2) begin : newest_word
+      logic [7:0] read_address_held;
+      logic       from_packer;
+      logic       from_slot;
+
+      always_ff @(posedge sram_clk) begin
+        read_address_held <= sram_address[bank];
+      end
+
+      assign from_packer = wr_valid
+                        && wr_phase == 3'd7
+                        && wr_parity == 1'(bank % 2)
+                        && wr_addr == read_address_held;
+      assign from_slot = slot_parity[1] == 1'(bank % 2) && slot_address[1] == read_address_held;
+      assign bank_word[bank] = from_packer ? wr_data : (from_slot ? slot_data[1] : read_data[bank]);
+    end else begin : bank_only
+      assign bank_word[bank] = read_data[bank];
+    end
   end
 
   // crossbar stage
   for (genvar port = 0; port < 4; port++) begin : chain_stage
     assign column_word[port] = chain_in[256*port +: 256]
-                             | ({256{select[port][0]}} & read_data[0])
-                             | ({256{select[port][1]}} & read_data[1])
-                             | ({256{select[port][2]}} & read_data[2])
-                             | ({256{select[port][3]}} & read_data[3]);
+                             | ({256{select[port][0]}} & bank_word[0])
+                             | ({256{select[port][1]}} & bank_word[1])
+                             | ({256{select[port][2]}} & bank_word[2])
+                             | ({256{select[port][3]}} & bank_word[3]);
   end
 
   if (COLUMN == 1) begin : chain_register
