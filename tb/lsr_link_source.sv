@@ -12,11 +12,13 @@ module lsr_link_source (
   job_t job;
   bit job_active;
   int pair_index;
+  bit resets_high_at_edge;
 
   initial begin
     link_data = '0;
     job_active = 0;
     pair_index = 0;
+    resets_high_at_edge = 0;
   end
 
   function automatic job_t single_pair(int row, bit frame);
@@ -107,10 +109,14 @@ module lsr_link_source (
       finish_job();
   endfunction
 
-  // pairs are dropped while either the link or the core domain is in reset
+  always @(posedge clk_link)
+    resets_high_at_edge = rst_link_n && rst_core_n;
+
+  // Pairs are taken from the second clk_link edge after both resets are high, so a pair driven here is dropped
+  // unless they were already high at the edge before it.
   always @(negedge clk_link) begin
     bit accepting;
-    accepting = rst_link_n && rst_core_n;
+    accepting = resets_high_at_edge && rst_link_n && rst_core_n;
     if (!accepting)
       packer_lose_sync();
     if (source_abort) begin

@@ -722,20 +722,34 @@ module lsr_tb;
 
   // each reset alone in mid-traffic
 
-  task automatic pulse_link_reset();
+  task automatic pulse_link_reset(real release_after_edge = 0.1);
     @(posedge clk_link);
     #(0.1);
     rst_link_n = 0;
     repeat (12) @(posedge clk_link);
+    #(release_after_edge);
+  endtask
+
+  // The core reset ends 0.1 ns after a cfg_clk_out edge, as the host's first access after it expects, and the
+  // edge is picked so that the release also falls the given time after a clk_link edge.
+  task automatic wait_core_release(real release_after_edge);
+    real link_edge;
+    real offset;
+    do begin
+      @(posedge clk_link);
+      link_edge = $realtime;
+      @(posedge cfg_clk_out);
+      offset = $realtime + 0.1 - link_edge;
+    end while (offset < release_after_edge - 0.15 || offset > release_after_edge + 0.15);
     #(0.1);
   endtask
 
-  // The row was sent from a frame start in the first link cycle after a reset. If that pair was dropped,
-  // the row is missing and the lines that read it differ from the scoreboard.
-  task automatic check_first_pair(int mismatches_before, int row, string reset_name);
+  // The row was sent from a frame start sampled at the given clk_link edge after a reset. A block that takes
+  // that pair when it should drop it, or the reverse, differs from the scoreboard in the lines that read the row.
+  task automatic check_first_pair(int mismatches_before, int row, string reset_name, string edge_name);
     if (pixel_mismatches != mismatches_before)
-      fail($sformatf("row %0d, sent from a frame start in the first clk_link cycle after %s rose, is wrong in %0d pixels",
-                     row, reset_name, pixel_mismatches - mismatches_before));
+      fail($sformatf("row %0d, from a frame start sampled at the %s clk_link edge after %s rose, is wrong in %0d pixels",
+                     row, edge_name, reset_name, pixel_mismatches - mismatches_before));
   endtask
 
   task automatic test_resets();
@@ -751,15 +765,20 @@ module lsr_tb;
     int accepted;
     int mismatches;
 
+    // The source drives a pair at each falling clk_link edge. After a release a quarter period after a rising
+    // edge, its next pair is sampled at the first edge, and after one a quarter period before, at the second.
+    real first_edge = period_link_ns / 4.0;
+    real second_edge = period_link_ns * 3.0 / 4.0;
+
     // lines read rows r + 4 and r + 5, so that a row is read soon after it is sent
     start_with(0, make_band(-CENTRE * ONE, 2047 * ONE, ONE, 0, 0, 0));
     set_irq_enable(4'hF);
     source_gap_permille = 40;
 
-    // row 7 is cut by a link reset and sent again from a frame start in the first link cycle after it
+    // row 7 is cut by a link reset and sent again from a frame start sampled at the second clk_link edge after it
     wait_line(0, 1000);
     mismatches = pixel_mismatches;
-    pulse_link_reset();
+    pulse_link_reset(second_edge);
     source_abort = 1;
     source_jobs.delete();
     source_believes_synced = 0;
@@ -767,13 +786,13 @@ module lsr_tb;
     source_resync_row = 7;
     rst_link_n = 1;
     wait_line(4, 0);
-    check_first_pair(mismatches, 7, "rst_link_n");
+    check_first_pair(mismatches, 7, "rst_link_n", "second");
 
     // a link reset that the source does not know of: the rest of row 12 is dropped, up to the frame start
     // that begins row 13
     wait_line(5, 1000);
     source_auto = 0;
-    pulse_link_reset();
+    pulse_link_reset(first_edge);
     rst_link_n = 1;
     wait_line(5, 3000);
     source_auto = 1;
@@ -786,8 +805,26 @@ module lsr_tb;
     check_table_registers("after the link resets");
     clear_flags(4'h1, "clear link reset races");
 
+    // Row 17 is cut by a link reset and sent again from a frame start sampled at the first clk_link edge after
+    // it. That pair is dropped, and the rest of the row with it, up to the frame start that begins row 18.
+    wait_line(10, 1000);
+    mismatches = pixel_mismatches;
+    pulse_link_reset(first_edge);
+    source_abort = 1;
+    source_jobs.delete();
+    source_believes_synced = 0;
+    source_push(17, 1);
+    source_resync_row = 17;
+    rst_link_n = 1;
+    wait_line(14, 0);
+    check_first_pair(mismatches, 17, "rst_link_n", "first");
+    check_flags("row lost with a frame start at the first clk_link edge", 1);
+    if (expect_race != SURE || expect_race_row != 13)
+      fail("link reset: the scoreboard expected row 17 to be taken");
+    clear_flags(4'h1, "clear the race of row 17");
+
     // core reset with the host in the middle of a band update, and a table write accepted just before it
-    wait_line(9, 200);
+    wait_line(15, 200);
     table_write(0, 0, torn_even[31:0]);
     table_write(0, 1, torn_even[63:32]);
     wait_cycle(1200);
@@ -818,10 +855,9 @@ module lsr_tb;
     reg_check(REG_STATUS, 32'h108, 32'h108, "core-reset flag while the core is still in reset");
     repeat (40) @(posedge clk_link);
 
-    // Release with a table write and a frame start in the first cycle after it. Row 0 is not sent again,
-    // so line 0 shows whether that first pair was taken.
-    @(posedge cfg_clk_out);
-    #(0.1);
+    // Release with a table write in the first cycle after it and a frame start sampled at the second clk_link
+    // edge. Row 0 is not sent again, so line 0 shows whether that first pair was taken.
+    wait_core_release(second_edge);
     source_abort = 1;
     source_jobs.delete();
     source_believes_synced = 0;
@@ -852,7 +888,7 @@ module lsr_tb;
     clear_flags(4'h7, "clear events of the restart");
     mismatches = pixel_mismatches;
     wait_line(1, 0);
-    check_first_pair(mismatches, 0, "rst_core_n");
+    check_first_pair(mismatches, 0, "rst_core_n", "second");
     wait_line(2, 0);
     check_clean("first lines after the core reset");
     clear_flags(4'h7, "clear before the host reset");
@@ -891,9 +927,11 @@ module lsr_tb;
     wait_line(4, 0);
     check_clean("lines after the host reset");
 
-    // A short core reset while row 12 is sent, followed by row 1 with line start but no frame start. Row 1
-    // must be dropped, so its slot keeps row 1 of the frame before, which the identity band reads in lines
-    // 0 and 1. A link side that missed the reset would store it as row 13, in the same slot.
+    // A short core reset while row 12 is sent, followed by a lone frame-start pair sampled at the first
+    // clk_link edge and by row 1 of another image with line start alone. Both must be dropped, so the slot
+    // keeps row 1 of the frame before, which the identity band reads in lines 0 and 1. A link side that took
+    // the frame start would store the other image there, and one that missed the reset would store row 1 as
+    // row 13, in the same slot.
     wait_line(5, 1000);
     @(posedge cfg_clk_out);
     #(0.1);
@@ -901,20 +939,23 @@ module lsr_tb;
     core_reset_model();
     expect_core_reset = 1;
     repeat (16) @(posedge cfg_clk_out);
-    #(0.1);
+    wait_core_release(first_edge);
     source_abort = 1;
     source_jobs.delete();
-    source_believes_synced = 1;
-    source_last_row = 0;
+    source_push(0, 0);
+    source_seed++;
     source_push(1, 1);
+    source_seed--;
     source_drop_row = 1;
+    mismatches = pixel_mismatches;
     rst_core_n = 1;
     core_in_reset = 0;
     wait (mon_synced);
     update_band(0, identity_band(0), "band 0 after the second core reset");
     clear_flags(4'h8, "clear the second core-reset flag");
     wait_line(2, 0);
-    check_clean("row sent without a frame start after a core reset");
+    check_first_pair(mismatches, 1, "rst_core_n", "first");
+    check_clean("frame start at the first clk_link edge and a row without one after a core reset");
   endtask
 
   // image edges
