@@ -13,6 +13,14 @@ RESETS = ("rst_core_n", "rst_link_n", "rst_cfg_n")
 RESET_CYCLES = 16
 CONTROL_OUTPUTS = ("pix_hsync", "pix_vsync", "pix_de", "cfg_irq", "s_axi_awready", "s_axi_wready",
                    "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid", "cfg_clk_out", "scan_out")
+# host accesses after reset: reads of UPDATE_STATE and SCAN_ROW, a TABLE write (write 1 of band 0) and a read
+# of the entry, and once the second line has started, SCAN_ROW and UPDATE_STATE again
+AXI_INPUTS = {"s_axi_awaddr": 16, "s_axi_awvalid": 1, "s_axi_wdata": 32, "s_axi_wstrb": 4, "s_axi_wvalid": 1,
+              "s_axi_bready": 1, "s_axi_araddr": 16, "s_axi_arvalid": 1, "s_axi_rready": 1}
+AXI_FIRST_READS = (("UPDATE_STATE", 0x0028), ("SCAN_ROW", 0x000C))
+SECOND_LINE_NS = 3500.0
+AXI_WAIT_CYCLES = 400
+ANSWERED_PATTERN = re.compile(r"answered (\d+) of (\d+), (\d+) unknown")
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 MODEL_PATTERN = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
 
@@ -104,9 +112,13 @@ def write_testbench(path, top, ports, options, result_file):
         lines.append(f"  always #{period / 2:.4f} {clock} = !{clock};")
     for reset in RESETS:
         lines.append(f"  reg {reset} = 1'b0;")
+    for name, size in AXI_INPUTS.items():
+        if name not in ports or ports[name] != ("input", size):
+            raise ValueError(f"the netlist has no input {name}[{size - 1}:0]")
+        lines.append(f"  reg [{size - 1}:0] {name} = {size}'d0;")
     connections = []
     for name, (direction, size) in ports.items():
-        if name in CLOCK_PERIODS_NS or name in RESETS:
+        if name in CLOCK_PERIODS_NS or name in RESETS or name in AXI_INPUTS:
             connections.append(f".{name}({name})")
         elif direction == "input":
             connections.append(f".{name}({size}'d0)")
@@ -136,6 +148,62 @@ def write_testbench(path, top, ports, options, result_file):
         ]
     lines.append("  end")
 
+    # the accesses, each answered within AXI_WAIT_CYCLES clk_cfg cycles or counted as unanswered
+    lines += ["  integer axi_answered = 0, axi_wait;", "  real axi_start;", "  reg [31:0] axi_data;",
+              "  integer axi_unknown_data = 0;", "  real axi_release;", "  task axi_accesses;", "  begin"]
+    write_start = len(lines)
+    lines += [
+        "    @(negedge cfg_clk_out);",
+        "    s_axi_awaddr = 16'h1000; s_axi_wdata = 32'h0000_0000; s_axi_wstrb = 4'hF;",
+        "    s_axi_awvalid = 1'b1; s_axi_wvalid = 1'b1; s_axi_bready = 1'b1;",
+        "    axi_wait = 0;",
+        f"    while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) && axi_wait < {AXI_WAIT_CYCLES}) begin",
+        "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
+        "    end",
+        "    @(posedge cfg_clk_out); #0.1;",
+        "    s_axi_awvalid = 1'b0; s_axi_wvalid = 1'b0;",
+        "    axi_wait = 0;",
+        f"    while (s_axi_bvalid !== 1'b1 && axi_wait < {AXI_WAIT_CYCLES}) begin",
+        "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
+        "    end",
+        "    if (s_axi_bvalid === 1'b1) axi_answered = axi_answered + 1;",
+        "    @(posedge cfg_clk_out); #0.1;",
+        "    s_axi_bready = 1'b0;",
+    ]
+    def read(name, address, label):
+        return [
+            f"    s_axi_araddr = 16'h{address:04X}; s_axi_arvalid = 1'b1; s_axi_rready = 1'b1;",
+            "    axi_wait = 0;",
+            f"    while (s_axi_arready !== 1'b1 && axi_wait < {AXI_WAIT_CYCLES}) begin",
+            "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
+            "    end",
+            "    @(posedge cfg_clk_out); #0.1;",
+            "    s_axi_arvalid = 1'b0;",
+            "    axi_wait = 0;",
+            f"    while (s_axi_rvalid !== 1'b1 && axi_wait < {AXI_WAIT_CYCLES}) begin",
+            "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
+            "    end",
+            "    if (s_axi_rvalid === 1'b1) begin",
+            "      axi_answered = axi_answered + 1;",
+            "      axi_data = s_axi_rdata;",
+            f'      if ((^axi_data) === 1\'bx && "{name}" != "TABLE") axi_unknown_data = axi_unknown_data + 1;',
+            f'      $fdisplay(stream, "read {label} %h", axi_data);',
+            "    end",
+            "    @(posedge cfg_clk_out); #0.1;",
+            "    s_axi_rready = 1'b0;",
+        ]
+
+    write_part = lines[write_start:]
+    del lines[write_start:]
+    for name, address in AXI_FIRST_READS:
+        lines += read(name, address, name + "_first")
+    lines += write_part
+    lines += read("TABLE", 0x1000, "TABLE")
+    lines.append(f"    #({SECOND_LINE_NS} - ($realtime - axi_release));")
+    for name, address in AXI_FIRST_READS:
+        lines += read(name, address, name + "_second")
+    lines += ["  end", "  endtask"]
+
     held = set(options.hold_reset)
     lines += [
         "  initial begin",
@@ -143,14 +211,19 @@ def write_testbench(path, top, ports, options, result_file):
         f"    #{reset_ns:.3f};",
     ]
     lines += [f"    {reset} = 1'b1;" for reset in RESETS if reset not in held]
+    lines.append("    axi_release = $realtime;")
     lines += [
         f"    #{options.settle_ns};",
         "    checking = 1'b1;",
-        f"    #{options.run_ns};",
+        "    axi_start = $realtime;",
+        "    axi_accesses;",
+        f"    if ($realtime - axi_start < {options.run_ns}) #({options.run_ns} - ($realtime - axi_start));",
     ]
     for name in CONTROL_OUTPUTS:
         lines.append(f'    $fdisplay(stream, "{name} %0d %0d %0d %0.3f %b", {name}_samples, {name}_unknown, '
                      f"{name}_changes, {name}_first, {name});")
+    lines.append(f'    $fdisplay(stream, "answered %0d of {2 + 2 * len(AXI_FIRST_READS)}, %0d unknown", axi_answered, '
+                 "axi_unknown_data);")
     lines += [
         "    $fclose(stream);",
         "    $finish;",
@@ -169,11 +242,18 @@ def read_results(path):
     with open(path) as stream:
         for line in stream:
             fields = line.split()
+            if len(fields) == 3 and fields[0] == "read":
+                results["read " + fields[1]] = fields[2]
+                continue
+            answered = ANSWERED_PATTERN.fullmatch(line.strip())
+            if answered:
+                results["answered"] = tuple(int(group) for group in answered.groups())
+                continue
             if len(fields) != 6 or fields[0] not in CONTROL_OUTPUTS:
                 stop(f"cannot read '{line.strip()}' in {path}")
             name, samples, unknown, changes, first, final = fields
             results[name] = (int(samples), int(unknown), int(changes), float(first), final)
-    missing = [name for name in CONTROL_OUTPUTS if name not in results]
+    missing = [name for name in CONTROL_OUTPUTS + ("answered",) if name not in results]
     if missing:
         stop(f"{path} holds no samples of {', '.join(missing)}")
     return results
@@ -190,7 +270,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms/asap7"))
     parser.add_argument("--macro-models", default=os.path.join(root, "tb/models"))
     parser.add_argument("--settle-ns", type=float, default=200.0, help="from reset release to the first sample")
-    parser.add_argument("--run-ns", type=float, default=3000.0, help="sampled time")
+    parser.add_argument("--run-ns", type=float, default=4000.0, help="sampled time")
     parser.add_argument("--hold-reset", action="append", default=[], choices=RESETS,
                         help="reset left asserted for the whole run")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
@@ -246,11 +326,20 @@ def main():
                   f"{final} at the end")
         else:
             print(f"{name}: {samples} samples, {changes} changes, none unknown, {final} at the end")
+    answered, accesses, unknown_data = results["answered"]
+    labels = [name + "_first" for name, _ in AXI_FIRST_READS] + ["TABLE"] + [name + "_second" for name, _ in AXI_FIRST_READS]
+    reads = ", ".join(f"{label} {results.get('read ' + label, 'unanswered')}" for label in labels)
+    print(f"host accesses after reset: {answered} of {accesses} answered; read {reads}")
+    if answered != accesses:
+        failures += 1
+        print(f"FAIL: {accesses - answered} of {accesses} host accesses got no response")
+    if unknown_data:
+        failures += 1
+        print(f"FAIL: {unknown_data} register reads returned unknown bits")
     if failures:
-        print(f"four_state_sim: {failures} of {len(CONTROL_OUTPUTS)} control outputs unknown after reset "
-              f"in {netlist}")
+        print(f"four_state_sim: {failures} findings after reset in {netlist}")
         sys.exit(1)
-    print(f"four_state_sim: every control output known after reset in {netlist}")
+    print(f"four_state_sim: every control output known after reset and every host access answered in {netlist}")
 
 
 # python exits 1 on an uncaught error, which would read as a finding
