@@ -34,6 +34,7 @@ module lsr_axi_master (
   int reads_open;
   int accept_count;
   realtime accept_time;
+  int resets_seen;
 
   initial begin
     awaddr = '0;
@@ -48,6 +49,16 @@ module lsr_axi_master (
     writes_open = 0;
     reads_open = 0;
     accept_count = 0;
+    resets_seen = 0;
+  end
+
+  // A power-on reset stops the clock, so a transfer may be waiting for an edge while the reset comes and
+  // goes. The transfer ends without a response when it wakes.
+  always @(negedge reset_n) begin
+    resets_seen++;
+    awvalid = 0;
+    wvalid = 0;
+    arvalid = 0;
   end
 
   // responses that nobody asked for
@@ -77,13 +88,14 @@ module lsr_axi_master (
     bit b_done = !do_write;
     bit r_done = !do_read;
     int cycles = 0;
+    int resets_before = resets_seen;
     completed = 0;
     write_response = 2'bxx;
     read_response = 2'bxx;
     read_data = 'x;
 
     @(negedge clk);
-    if (!reset_n) begin
+    if (!reset_n || resets_seen != resets_before) begin
       drop_all();
       return;
     end
@@ -108,7 +120,7 @@ module lsr_axi_master (
       bit take_b;
       bit take_r;
       #(SETTLE_NS);
-      if (!reset_n) begin
+      if (!reset_n || resets_seen != resets_before) begin
         drop_all();
         return;
       end

@@ -101,6 +101,8 @@ module lsr_link_source (
     link_data = {1'($urandom_range(1)), frame, line, 1'b1, odd, even};
     if (accepting)
       packer_take(frame, line, job.full ? job.row : -1, job.seed, pair_index);
+    if (job.full && pair_index == PAIRS_PER_ROW - 1)
+      source_last_pair_ns = $realtime;
     pair_index++;
     source_busy_pairs = pair_index;
     if (!job.full || pair_index == PAIRS_PER_ROW)

@@ -135,6 +135,16 @@ module lsr_panel_monitor (
                packer_row, packer_synced, checked_lines, source_rows_sent);
     if (mon_line >= IMAGE_SIZE)
       return;
+    if (black_before_read && coef_band < 0) begin
+      for (int x = 0; x < IMAGE_SIZE; x++) begin
+        expect_main[x] = '0;
+        sure_main[x] = 1;
+      end
+      line_checked = 1;
+      checked_lines++;
+      black_lines++;
+      return;
+    end
     if (!walk_main.valid) begin
       unchecked_active_lines++;
       note_unknown_line();
@@ -301,6 +311,12 @@ module lsr_panel_monitor (
     switching = 0;
     phases_checked = 0;
   end
+
+  // a power-on reset stops the core clock, so the phase check starts again after it
+  function automatic void clock_stopped();
+    edges_seen = 0;
+    switching = 0;
+  endfunction
 
   always @(clk_sel) begin
     if (edges_seen > 0) begin

@@ -103,13 +103,23 @@ package lsr_tb_pkg;
   int failures_printed;
   int pixel_mismatches;
   bit bench_over;
+  string bench_case;
 
   function automatic void fail(string text);
     errors++;
     if (failures_printed < 40) begin
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+      if (bench_case == "")
+        $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+      else
+        $display("BENCH FAIL at %0.3f ns: %s: %s", $realtime, bench_case, text);
       failures_printed++;
     end
+  endfunction
+
+  // each case gets its own allowance of printed failures
+  function automatic void begin_case(string name);
+    bench_case = name;
+    failures_printed = 0;
   endfunction
 
   function automatic void note(string text);
@@ -287,6 +297,7 @@ package lsr_tb_pkg;
   int source_rows_sent;
   int source_late_rows;
   bit source_abort;
+  real source_last_pair_ns;
 
   function automatic void source_push(int row, bit full);
     job_t job;
@@ -690,6 +701,10 @@ package lsr_tb_pkg;
   int checked_lines;
   int unchecked_active_lines;
 
+  // after a core reset the active lines are black until the first band read
+  bit black_before_read;
+  int black_lines;
+
   bit trace_lines;
   int race_before_line;
   int parity_before_line;
@@ -745,6 +760,7 @@ package lsr_tb_pkg;
     failures_printed = 0;
     pixel_mismatches = 0;
     bench_over = 0;
+    bench_case = "";
     store_clear();
     store_all_unsure = 0;
     packer_synced = 0;
@@ -768,6 +784,7 @@ package lsr_tb_pkg;
     source_rows_sent = 0;
     source_late_rows = 0;
     source_abort = 0;
+    source_last_pair_ns = 0.0;
     for (int copy = 0; copy < 2; copy++)
       for (int entry = 0; entry < ENTRIES; entry++)
         table_known[copy][entry] = 0;
@@ -798,6 +815,8 @@ package lsr_tb_pkg;
     unsure_pixels = 0;
     checked_lines = 0;
     unchecked_active_lines = 0;
+    black_before_read = 0;
+    black_lines = 0;
     measure_on = 0;
     measure_pixels = 0;
     measure_ns = 0.0;
