@@ -86,7 +86,8 @@
       "+test=table",
       "+test=bands",
       "+test=errors",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=poweron"
     ]
   },
   "spec": "doc/specification.rst",

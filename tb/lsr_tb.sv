@@ -1418,6 +1418,138 @@ module lsr_tb;
   endtask
 
 
+  // cases named in their failures
+
+  task automatic start_case(string name);
+    begin_case(name);
+    monitor.printed_pixel_failures = 0;
+  endtask
+
+  // power-on and overlapping core and host resets
+
+  // the host domain forgets its flags and enables
+  function automatic void host_reset_model();
+    expect_race = NONE;
+    expect_parity = NONE;
+    expect_overflow = NONE;
+    expect_core_reset = 0;
+    irq_enable = 0;
+  endfunction
+
+  task automatic scan_row_is(int line, string what);
+    logic [31:0] data;
+    reg_read(REG_SCAN_ROW, data, OKAY, what);
+    if (data !== 32'(line))
+      fail($sformatf("%s: SCAN_ROW reads %0d, expected %0d", what, data, line));
+  endtask
+
+  // Both pins fall together, so the mux and the divider stop the core clock and clk_cfg. clk_b runs
+  // through the reset, as the mux needs.
+  task automatic overlap_reset(bit core_first);
+    hold_b = 0;
+    core_reset_model();
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    host_reset_model();
+    monitor.clock_stopped();
+    #(30.0);
+    rst_core_n = 1;
+    core_in_reset = 0;
+    if (core_first)
+      #(10.0);
+    rst_cfg_n = 1;
+    wait (mon_synced);
+    hold_b = !clk_sel;
+  endtask
+
+  // A write whose handshake is followed, after the given number of clk_cfg cycles, by a power-on reset.
+  // The handshake is polled with short delays, because Verilator turns a wait on an expression with a local
+  // variable into a trigger of its own, which every run then evaluates at every step. The case is named
+  // when the resets fall, so that what the previous case left on the pins stays with it.
+  task automatic write_into_overlap(logic [15:0] address, logic [31:0] data, int cycles, bit core_first,
+                                    string what);
+    logic [1:0] response;
+    bit completed;
+    int accepted;
+    wait_active_part();
+    accepted = host.accept_count;
+    fork
+      host.write(address, data, 4'hF, response, completed);
+      begin
+        while (host.accept_count == accepted)
+          #(0.05);
+        repeat (cycles) @(posedge cfg_clk_out);
+        #(0.1);
+        start_case(what);
+        overlap_reset(core_first);
+      end
+    join
+  endtask
+
+  // The first two lines after the restart, with the registers of the table and the update. SCAN_ROW is
+  // read as the line starts, ahead of the pixels that a wrong jump would show.
+  task automatic check_restart(bit both_lines);
+    wait_line(RESTART_LINE, 0);
+    scan_row_is(RESTART_LINE, "first line after the restart");
+    check_table_registers("table after the restart");
+    if (both_lines) begin
+      wait_line(RESTART_LINE + 1, 0);
+      scan_row_is(RESTART_LINE + 1, "second line after the restart");
+    end
+  endtask
+
+  task automatic test_poweron();
+    int jump_line = 100;
+    int band = 5;
+    band_t pose = identity_band(9, 700, -300);
+    logic [63:0] odd = band_entry(pose, 1);
+    string what;
+
+    // both resets low from time zero and released together, no host access
+    start_case("power-on, both resets released together");
+    period_a_ps = int'(period_a_ns * 1000.0);
+    period_b_ps = int'(period_b_ns * 1000.0);
+    irq_enable = 0;
+    source_mode = SOURCE_OFF;
+    #(30.0);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    rst_link_n = 1;
+    core_in_reset = 0;
+    wait (mon_synced);
+    hold_b = 1;
+    check_restart(1);
+
+    // a pending scan jump, reset 0 to 2 clk_cfg cycles after its handshake
+    for (int cycles = 0; cycles < 3; cycles++) begin
+      what = $sformatf("power-on %0d clk_cfg cycles after a SCAN_JUMP handshake", cycles);
+      write_into_overlap(REG_SCAN_JUMP, 32'h8000_0000 | 32'(jump_line), cycles, 0, what);
+      check_restart(1);
+    end
+    what = "power-on with rst_core_n released first, 1 clk_cfg cycle after a SCAN_JUMP handshake";
+    write_into_overlap(REG_SCAN_JUMP, 32'h8000_0000 | 32'(jump_line), 1, 1, what);
+    check_restart(1);
+
+    // the first write of an update in flight
+    for (int cycles = 1; cycles < 4; cycles++) begin
+      what = $sformatf("power-on %0d clk_cfg cycles after the handshake of TABLE write 1", cycles);
+      write_into_overlap(TABLE_BASE + 16'(band * 16), 32'h0123_4567, cycles, 0, what);
+      check_restart(0);
+    end
+    what = "power-on with rst_core_n released first, 2 clk_cfg cycles after the handshake of TABLE write 1";
+    write_into_overlap(TABLE_BASE + 16'(band * 16), 32'h0123_4567, 2, 1, what);
+    check_restart(0);
+
+    // the last write of an update in flight
+    what = "power-on 2 clk_cfg cycles after the handshake of TABLE write 4";
+    begin_update(9, pose);
+    write_into_overlap(TABLE_BASE + 16'(9 * 16 + 12), odd[63:32], 2, 0, what);
+    check_restart(0);
+    begin_case("");
+  endtask
+
+
+
   // set-up, test and results run in processes of their own, see the note on shared state in the package
   initial begin
     clk_sel = 0;
@@ -1451,6 +1583,7 @@ module lsr_tb;
       "bands": test_bands();
       "errors": test_errors();
       "vectors": test_vectors();
+      "poweron": test_poweron();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_over = 1;
