@@ -87,7 +87,8 @@
       "+test=bands",
       "+test=errors",
       "+test=vectors",
-      "+test=poweron"
+      "+test=poweron",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1548,6 +1548,76 @@ module lsr_tb;
     begin_case("");
   endtask
 
+  // active lines scanned after a core reset and before the first band read
+
+  task automatic test_restart();
+    int band = 5;
+    int first_line = band * BAND_LINES + 10;
+    int read_line = (band + 1) * BAND_LINES - 1;
+    int lines_before;
+    longint pixels_before;
+    longint unsure_before;
+    string what = $sformatf("lines %0d to %0d before the first band read after a core reset", first_line,
+                            read_line);
+
+    // identity everywhere, and band 0 read in line 2599 and scanned in line 0
+    start(0);
+    for (int index = 0; index < BANDS; index++)
+      update_band(index, identity_band(index));
+    jump_to(FRAME_LINES - 2);
+    wait_line(0, 2800);
+    if (coef_band != 0 || !walk_main.valid)
+      fail("band 0 was not read before the core reset");
+
+    // core reset in the middle of line 1
+    wait_line(1, 1000);
+    @(posedge cfg_clk_out);
+    #(0.1);
+    rst_core_n = 0;
+    core_reset_model();
+    expect_core_reset = 1;
+    repeat (16) @(posedge cfg_clk_out);
+    #(0.1);
+    source_abort = 1;
+    source_jobs.delete();
+    source_believes_synced = 0;
+    rst_core_n = 1;
+    core_in_reset = 0;
+    wait (mon_synced);
+
+    // jump in line 2592, then rewrite the table, each band as one update
+    start_case(what);
+    black_before_read = 1;
+    lines_before = black_lines;
+    jump_to(first_line);
+    clear_flags(4'hF, "clear after the core reset");
+    wait_line(first_line, 2800);
+    check_flags($sformatf("flags after line %0d", first_line), 1);
+    clear_flags(4'h7, "clear after the first black line");
+    for (int index = 0; index < BANDS; index++)
+      update_band(index, identity_band(index), "band rewritten after the core reset");
+
+    // Eight lines before the read, so that the link sends rows 240 to 242 in their own lines.
+    jump_to(read_line - 7);
+    wait_line(read_line, 2800);
+    check_flags($sformatf("flags after line %0d", read_line), 1);
+    if (black_lines - lines_before < 9)
+      fail($sformatf("only %0d black lines were checked", black_lines - lines_before));
+    clear_flags(4'h7, "clear after the black lines");
+    race_row_known = 0;
+
+    // the band read brings the own rows back
+    start_case($sformatf("lines %0d and %0d after the first band read", read_line + 1, read_line + 2));
+    pixels_before = checked_pixels;
+    unsure_before = unsure_pixels;
+    wait_line(read_line + 2, 2800);
+    check_clean("identity after the first band read");
+    if (checked_pixels - pixels_before != 2 * IMAGE_SIZE || unsure_pixels != unsure_before)
+      fail($sformatf("%0d pixels checked, %0d not determinable, expected %0d and 0", checked_pixels - pixels_before,
+                     unsure_pixels - unsure_before, 2 * IMAGE_SIZE));
+    begin_case("");
+  endtask
+
 
 
   // set-up, test and results run in processes of their own, see the note on shared state in the package
@@ -1584,6 +1654,7 @@ module lsr_tb;
       "errors": test_errors();
       "vectors": test_vectors();
       "poweron": test_poweron();
+      "restart": test_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_over = 1;
