@@ -88,7 +88,8 @@
       "+test=errors",
       "+test=vectors",
       "+test=poweron",
-      "+test=restart"
+      "+test=restart",
+      "+test=deadline"
     ]
   },
   "spec": "doc/specification.rst",

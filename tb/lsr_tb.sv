@@ -1618,7 +1618,204 @@ module lsr_tb;
     begin_case("");
   endtask
 
+  // rows whose last pair arrives just before their deadline
 
+  function automatic longint to_ps(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  function automatic longint modulo(longint value, longint base);
+    return ((value % base) + base) % base;
+  endfunction
+
+  function automatic longint core_period_ps();
+    return clk_sel ? longint'(period_b_ps) : longint'(period_a_ps);
+  endfunction
+
+  // +deadline_lead_ps and +deadline_phase_ps move the rows, for sweeps of the deadline outside the bench
+  /* verilator public_flat_rw_on */
+  longint link_edge_ps;
+  longint link_period_ps;
+  longint deadline_lead_ps = 0;
+  longint deadline_phase_ps = -1;
+  longint row_lag_ps [16];
+  /* verilator public_off */
+
+  // A core reset held for 32 core cycles and released 0.1 ns after a core clock edge, a given number of
+  // edges later. The edges are counted as time, because a reset pin written after a wait on both edges of
+  // clk_cfg made every run of the bench some 3% slower.
+  task automatic core_reset_after(int edges);
+    real period = real'(core_period_ps()) / 1000.0;
+    @(posedge cfg_clk_out);
+    #(0.1);
+    rst_core_n = 0;
+    core_reset_model();
+    expect_core_reset = 1;
+    source_abort = 1;
+    source_jobs.delete();
+    source_believes_synced = 0;
+    #(real'(32 + edges) * period);
+    rst_core_n = 1;
+    core_in_reset = 0;
+  endtask
+
+  // The scan restarts a fixed number of core cycles after the edge before the release. The first reset
+  // measures that delay, and the second is released at the core edge that puts the start of the line the
+  // given number of lines after 2592 at the given phase after a rising edge of clk_link.
+  task automatic phased_core_reset(int lines_after, longint lag_ps);
+    longint period = core_period_ps();
+    longint line_ps = period * LINE_CYCLES;
+    longint release_ps;
+    longint delay_ps;
+    longint start_ps;
+    int edges;
+    core_reset_after(0);
+    release_ps = to_ps($realtime) - 100;
+    wait (mon_synced);
+    delay_ps = to_ps(monitor.line_start_time) - period - release_ps;
+    @(posedge cfg_clk_out);
+    release_ps = to_ps($realtime) + 32 * period;
+    edges = -1;
+    for (int index = 0; index < 2 * int'(link_period_ps); index++) begin
+      start_ps = release_ps + index * period + delay_ps + lines_after * line_ps;
+      if (modulo(start_ps - link_edge_ps, link_period_ps) == lag_ps) begin
+        edges = index;
+        break;
+      end
+    end
+    if (edges < 0) begin
+      fail($sformatf("bench: no core edge gives a lag of %0d ps", lag_ps));
+      edges = 0;
+    end
+    #(0.1);
+    rst_core_n = 0;
+    core_reset_model();
+    source_abort = 1;
+    source_jobs.delete();
+    source_believes_synced = 0;
+    #(real'(32 + edges) * real'(period) / 1000.0);
+    rst_core_n = 1;
+    core_in_reset = 0;
+    wait (mon_synced);
+    start_ps = to_ps(monitor.line_start_time) - period + lines_after * line_ps;
+    if (modulo(start_ps - link_edge_ps, link_period_ps) != lag_ps)
+      fail($sformatf("bench: the restart missed its phase (%0d ps against %0d ps)",
+                     modulo(start_ps - link_edge_ps, link_period_ps), lag_ps));
+  endtask
+
+  // Called as line row - 6 starts. The row goes at one pair a clk_link cycle, and its last pair is sampled
+  // at the last rising edge of clk_link that is at least the lead ahead of the start of line row - 5.
+  task automatic send_by_deadline(int row);
+    longint period = core_period_ps();
+    longint start_ps = to_ps(monitor.line_start_time) - period + period * LINE_CYCLES;
+    longint last_ps = start_ps - deadline_lead_ps;
+    longint push_ps;
+    longint now_ps = to_ps($realtime);
+    last_ps -= modulo(last_ps - link_edge_ps, link_period_ps);
+    push_ps = last_ps - (PAIRS_PER_ROW - 1) * link_period_ps - link_period_ps / 2 - 300;
+    row_lag_ps[row % 16] = start_ps - last_ps;
+    if (push_ps <= now_ps) begin
+      fail($sformatf("bench: row %0d scheduled too late", row));
+      return;
+    end
+    #((push_ps - now_ps) / 1000.0);
+    source_push(row, 1);
+  endtask
+
+  task automatic wait_line_start(int line);
+    while (!(mon_synced && mon_line == line))
+      @(posedge cfg_clk_out);
+  endtask
+
+  // row first_line + 4 goes early, and each later row by the start of the line that reads it first
+  task automatic deadline_source(int first_line);
+    wait_line_start(FRAME_LINES - 2);
+    source_push(first_line + REACH, 1);
+    for (int line = first_line; line < first_line + 8; line++) begin
+      wait_line_start(line == first_line ? FRAME_LINES - 1 : line - 1);
+      send_by_deadline(line + REACH + 1);
+    end
+  endtask
+
+  // Lines first_line to first_line + 7 read word 319 of rows r + 4 and r + 5, so the first pixels of line r
+  // fetch the last word of a row that was finished just before the line started. The ring slots of those
+  // rows must hold other rows, or a late word would read its own older copy and pass its check.
+  task automatic deadline_mode(string mode, int first_line, int offset, longint lag_ps);
+    int last_line = first_line + 7;
+    logic [31:0] status;
+    logic [31:0] race_row;
+    longint pixels_before;
+    longint unsure_before;
+    real sent_ns;
+    string what;
+
+    start_case({"deadline ", mode});
+    if (deadline_phase_ps >= 0)
+      lag_ps = deadline_phase_ps;
+    phased_core_reset(3, lag_ps);
+    pixels_before = checked_pixels;
+    unsure_before = unsure_pixels;
+    fork
+      deadline_source(first_line);
+    join_none
+    jump_to(FRAME_LINES - 2);
+    clear_flags(4'hF, "clear after the core reset");
+    for (int index = 0; index < BANDS; index++) begin
+      update_band(index, make_band((IMAGE_SIZE - 8 - CENTRE + (index + offset) % 7) * ONE,
+                                   (index * BAND_LINES + 300 - CENTRE) * ONE, ONE, 0, 0, ONE));
+      if (index == 0 && first_line != 0) begin
+        wait_line(FRAME_LINES - 1, 100);
+        jump_to(first_line);
+      end
+    end
+
+    for (int line = first_line; line <= last_line; line++) begin
+      int row = line + REACH + 1;
+      if (line == last_line) begin
+        wait_line(line, 100);
+        jump_to(FRAME_LINES - 2);
+      end
+      wait_line(line, 2800);
+      what = $sformatf("row %0d, last pair %0.3f ns before line %0d starts", row,
+                       real'(row_lag_ps[row % 16]) / 1000.0, line);
+      sent_ns = source_last_pair_ns + real'(link_period_ps / 2) / 1000.0;
+      if (to_ps(sent_ns) != to_ps(monitor.line_start_time) - core_period_ps() - row_lag_ps[row % 16])
+        fail($sformatf("bench: row %0d last pair at %0.3f ns, not as planned", row, sent_ns));
+      reg_read(REG_STATUS, status, OKAY, what);
+      reg_read(REG_RACE_ROW, race_row, OKAY, what);
+      $display("deadline %s row %0d: lag %0.3f ns, race %0b, race row %0d", mode, row,
+               real'(row_lag_ps[row % 16]) / 1000.0, status[0], race_row);
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("%s: STATUS.race set, RACE_ROW %0d", what, race_row));
+        reg_write(REG_STATUS, 32'h1, 4'hF, OKAY, "clear the race of a deadline row");
+      end
+    end
+    check_clean("after the last row");
+    if (checked_pixels - pixels_before != 8 * IMAGE_SIZE || unsure_pixels != unsure_before)
+      fail($sformatf("%0d pixels checked, %0d not determinable, expected %0d and 0", checked_pixels - pixels_before,
+                     unsure_pixels - unsure_before, 8 * IMAGE_SIZE));
+    begin_case("");
+  endtask
+
+  task automatic test_deadline();
+    link_period_ps = to_ps(period_link_ns);
+    void'($value$plusargs("deadline_lead_ps=%d", deadline_lead_ps));
+    void'($value$plusargs("deadline_phase_ps=%d", deadline_phase_ps));
+    source_mode = SOURCE_OFF;
+    start(0);
+    @(posedge clk_link);
+    link_edge_ps = to_ps($realtime);
+
+    // Lags over the eight rows: 0, 0.376, 0.752, 1.128, 1.504, 1.880, 0.034 and 0.410 ns at 120 Hz,
+    // 0.368, 0.184, 0, 2.038, 1.854, 1.670, 1.486 and 1.302 ns at 90 Hz.
+    deadline_mode("120 Hz", 0, 0, 0);
+    hold_b = 0;
+    wait_line(FRAME_LINES - 2, 100);
+    clk_sel = 1;
+    #(1.0);
+    wait (!monitor.switching);
+    deadline_mode("90 Hz", 12, 4, 368);
+  endtask
 
   // set-up, test and results run in processes of their own, see the note on shared state in the package
   initial begin
@@ -1655,6 +1852,7 @@ module lsr_tb;
       "vectors": test_vectors();
       "poweron": test_poweron();
       "restart": test_restart();
+      "deadline": test_deadline();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_over = 1;
