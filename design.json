@@ -86,7 +86,10 @@
       "+test=table",
       "+test=bands",
       "+test=errors",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=poweron",
+      "+test=restart",
+      "+test=deadline"
     ]
   },
   "spec": "doc/specification.rst",
