@@ -55,8 +55,10 @@ trunk_parasitics
 # load of the scan_clk run, stays open to them, since its other inputs are data nets. The wires go
 # until global routing routes the trunk again. The buffers join the supply nets first, because no
 # later global_connect reaches a cell that is not to be touched (run r37: 18 trunk buffers without
-# supply, and sign-off's IR drop check could not count their current).
+# supply, and sign-off's IR drop check could not count their current). The parasitics are set up
+# again after it, since repair_design stops on the state that global_connect leaves (EST-0104).
 global_connect
+trunk_parasitics
 foreach net $trunk_nets {
   odb::dbWire_destroy [$net getWire]
   $net clearGuides
