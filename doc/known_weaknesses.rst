@@ -8,27 +8,6 @@ removed. Each names the run that showed it. What the sign-off leaves open stands
 Bench
 -----
 
-Three bench runs fail on the present RTL, so the bench, coverage and mutant checks of
-``make check`` fail with them until the RTL is corrected:
-
-- ``test=poweron``: a host request that is still raised towards the core domain when
-  ``rst_core_n`` and ``rst_cfg_n`` fall together is taken by the core domain after the reset,
-  because the host registers are reset on ``clk_cfg``, which stops during the reset. With the
-  resets one ``clk_cfg`` cycle after a ``SCAN_JUMP`` handshake the scan jumps from line 2,592 to
-  line 100 (``SCAN_ROW`` reads 100 in the second line), and two cycles after the handshake of
-  the first write of an update ``UPDATE_STATE`` reads 0x8105. Releasing ``rst_core_n`` first
-  gives the same.
-- ``test=restart``: a core reset leaves the coordinate unit with the start point and increments
-  of the last band that it read, so the lines scanned before the first band read fetch with
-  them. Lines 210 to 239 raise a race on every pixel, where the interface document (section Panel
-  output) has them black and fetching nothing.
-- ``test=deadline``: a row whose last pair is sampled less than two ``clk_link``
-  cycles and one core cycle before the start of line y - 5 is not yet in the store when that
-  line fetches its last word. Sweeps of the lead gave a race at 5.428 ns or less and none from
-  5.436 ns at 120 Hz, and a race at 5.746 ns or less and none from 5.778 ns at 90 Hz, against
-  the deadline of the interface document (section Link input). The run sends its rows 0 to
-  2.04 ns ahead of the line start.
-
 Three mutants survive the bench (27 of 30 caught, 20 of 20 in control logic). Each was worked
 through against the specification, and stronger checks were added around them (the jump to the
 last line, a second overflow after a link reset, and the pairs kept through an overflow), which

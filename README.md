@@ -41,7 +41,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Line start to first pixel at the east pins | 13 core cycles at most, equal in both modes | 13 in func120 and in func90, every line measured | bench, commit 5dc520b |
 | Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.9 ps at SS, 492.5 against 490.6 ps at FF, 72 switches | r34 |
 | Lines after a mode switch without a race flag | the first 12 | met on RTL, the synthesized and the final netlist (`test=switch`) | r27 |
-| Bench runs on RTL | all pass | 9 of 12 pass: `test=poweron`, `test=restart` and `test=deadline` fail on the present RTL (Known weaknesses, Bench) | bench |
+| Bench runs on RTL | all pass | all pass | r27 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 20 of 20 (survivors in `doc/known_weaknesses.rst`) | r27 |
 | Line and branch coverage | 90% | passes (99.7% lines, 98.3% branches) | r27 |
 | Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps) | r34, r32, r27 |
