@@ -138,7 +138,7 @@ Clocks
      - in
      - Link receiver
      - 2.222 ns
-     - Link input registers, FIFO write side
+     - Link input register, FIFO write side
    * - ``scan_clk``
      - in
      - Tester
@@ -267,7 +267,8 @@ the effect of each reset at the ports and registers.
        may or may not reach the table and gets no response.
    * - ``rst_core_n`` and ``rst_cfg_n`` together
      - Power-on reset of both domains and of the clock mux and the divider. The core clock
-       stops and ``clk_cfg`` and ``cfg_clk_out`` are held low.
+       stops. ``clk_cfg`` and ``cfg_clk_out`` do not rise. They are low from the first core
+       clock edge in the reset and keep their level where none comes.
 
 ``clk_a`` and ``clk_b`` must both run during a power-on reset, because each half of the mux
 resets on its own clock. A reset must be held low for at least eight cycles of the slowest
@@ -277,7 +278,7 @@ When both pins rise together, the core clock starts at the seventh rising edge o
 source, the core domain leaves reset after two core clock edges, ``cfg_clk_out`` first rises at
 the third core clock edge and the host domain leaves reset after two ``clk_cfg`` edges (the
 fifth core clock edge). Until its clock has given one edge inside the reset, a register output
-keeps its power-up value. During a power-on reset this holds for ``pix_*``, ``cfg_irq``,
+keeps its power-up value. During a power-on reset this holds for ``pix_*``, ``cfg_clk_out``, ``cfg_irq``,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``, so the chip must ignore them until
 the reset ends. ``s_axi_bvalid`` and ``s_axi_rvalid`` are forced low by the reset itself.
 
@@ -447,7 +448,9 @@ Shift runs with ``test_mode`` and ``scan_en`` at 1 and the reset pins high. The 
 synchronizers, the data synchronizers and the flip-flops of the clock mux and the divider are
 not on the chains. Every other register is a mux-scan flip-flop (``SDFH``, output ``QN``), so
 a chain of odd length gives out the complement of what was shifted in. Capture with
-``scan_en`` at 0 in test mode is not constrained by any of the three modes.
+``scan_en`` at 0 in test mode is not constrained by any of the three modes. In it the block
+runs as in the functional modes, clocked by ``scan_clk``, with ``clk_cfg`` equal to the core
+clock.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one clock domain. The
 view ``lsr_scan_chains.tsv`` lists every chain as stitched. The stitch step of run r15 wrote these

@@ -232,7 +232,8 @@ For line l = 40b + k, the line start point (U, V) is (u0, v0) at k = 0, and
 point (u, v) is (U, V) at x = 0 and (u, v) + (du/dx, dv/dx) of the pixel before for x > 0.
 No sum wraps. A line start sum that leaves the 24-bit range makes every pixel of that line
 and of the rest of the band black. A pixel sum that leaves the range makes that pixel and
-the rest of the line black.
+the rest of the line black. After a core reset, every line up to the first band read is
+black and fetches no word.
 
 The image position is X = u + 1280 x 4096 and Y = v + 1280 x 4096. The footprint's top left
 pixel is (x0, y0) = (floor(X / 4096), floor(Y / 4096)), and the weights are the six most
@@ -335,8 +336,9 @@ All registers are 32 bits wide at 32-bit aligned byte addresses. Reserved bits r
 domain in reset. The other flags are set by their events in the core domain.
 
 ``SCAN_JUMP`` with bit 31 set makes the next line start load the given line instead of the
-next one. It lets the block align its raster with the other eye's block. A line above 2,599
-is ignored and the write completes with OKAY. A jump moves the line counter only. The line
+next one. It lets the block align its raster with the other eye's block. A write with a line above
+2,599 starts no jump and leaves a pending jump as it was. Its line bytes are stored like
+those of any ``SCAN_JUMP`` write, and it completes with OKAY. A jump moves the line counter only. The line
 start point is loaded at each band read and steps by (du/dy, dv/dy) at every later line
 start, so after a jump it continues from the lines actually scanned until the next band
 read.
@@ -360,19 +362,24 @@ Responses
      - SLVERR, nothing changes
    * - ``TABLE`` write out of update order (`Coefficient table`_)
      - SLVERR, nothing changes
-   * - ``TABLE`` access or ``SCAN_JUMP`` write while the core domain is in reset
-     - SLVERR, nothing changes
+   * - ``TABLE`` access or ``SCAN_JUMP`` write whose handshake comes while the core domain
+       is in reset, up to and including the second core clock edge after ``rst_core_n``
+       rises
+     - SLVERR, nothing changes. One whose handshake comes later is served.
    * - ``SCAN_JUMP`` read, also while the core domain is in reset
      - OKAY, reads 0
-   * - ``TABLE`` access accepted before a core reset and not finished when it asserts
-     - SLVERR
+   * - ``TABLE`` access accepted before a core reset asserts
+     - SLVERR if the reset asserts before the core domain takes the access, at the fifth
+       core clock edge after the handshake (later if the access meets a band read). OKAY if
+       it asserts after, and the reset then clears any mark or update that the write set.
 
 For other registers ``s_axi_wstrb`` selects the bytes that are written, and the go bit of
 ``SCAN_JUMP`` needs the strobe of byte 3. A byte of the ``SCAN_JUMP`` line whose strobe is low
 keeps its value from the previous ``SCAN_JUMP`` write (0 after a host reset). Address bits
 [1:0] are ignored.
 
-The slave serves one transfer at a time. It accepts a write only when the address and the
+The slave serves one transfer at a time. After a response handshake it sees a waiting
+request at the next ``clk_cfg`` edge and raises its ready in the cycle after. It accepts a write only when the address and the
 data are both valid, and raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle,
 in the cycle after it sees both. It raises ``s_axi_arready`` for one cycle in the cycle after
 it sees ``s_axi_arvalid``. An AXI write whose address and data are both valid is taken ahead
@@ -390,9 +397,9 @@ Each band has two entries. Entry 2b holds u0 in [23:0], v0 in [47:24] and du/dx[
 dv/dy in [63:44].
 
 The table is double-buffered per band. A band's select bit says which copy is active, and
-the host window reads and writes the other, inactive copy. During the horizontal blanking
-before a band's first line (for band 0, in line 2,599) the coordinate unit reads the band's
-two entries in two consecutive cycles. If the band's ready mark is set in the first of these
+the host window reads and writes the other, inactive copy. The coordinate unit reads the
+band's two entries in cycles c = 2,599 and 2,600 of line 40b - 1 (for band 0, of line
+2,599), counted as at the pins. If the band's ready mark is set in the first of these
 cycles, the select flips and the mark clears before the read, so the band is scanned with
 the new copy. Otherwise the band keeps its active copy.
 
@@ -408,7 +415,8 @@ progress of any band, and withdraws band b's ready mark if it is set, so a band 
 already marked can still take a newer pose. Writes 2, 3 and 4 are accepted only as the next
 step of the update in progress of the same band, and otherwise get SLVERR and change
 nothing. Write 2 writes entry 2b into the inactive copy. Write 4 writes entry 2b + 1 and
-sets the mark. A band is therefore only ever marked ready with all four halves of one
+sets the mark at the fifth core clock edge after its handshake, so it takes effect at the
+band's read when its handshake comes at least five core cycles before cycle 2,599 begins. A band is therefore only ever marked ready with all four halves of one
 update.
 
 Writes 1 and 3 are held in a staging register and reach the macro with the upper half, in
@@ -436,9 +444,12 @@ Where requests meet
    * - A read and a write on one store bank in one cycle
      - The read is served. The write waits in its column's write slot and is written in
        the first cycle in which no port reads that bank.
-   * - A read of the word whose write still waits in its slot
-     - The read returns the bank's previous content (the row 12 rows earlier in the same
-       ring slot, or a word never written). It fails the tag check and raises a race event.
+   * - A read of a word whose write still waits in the packer's output register or in its
+       slot
+     - In the phase-7 banks the read returns the waiting word. In the other banks it
+       returns the bank's previous content (the row 12 rows earlier in the same ring slot,
+       or a word never written), which fails the tag check and raises a race event. Within
+       the delivery deadline only word 319 can still wait when its row is first read.
    * - The two write slots of one column
      - Each slot serves the two banks of its own phase, so both can write in the same
        cycle.
@@ -489,7 +500,8 @@ Where requests meet
    * - Two ``SCAN_JUMP`` writes with go before one line start
      - The later line is taken.
    * - A core event while the host domain is in reset
-     - Race, parity and overflow events are not recorded.
+     - Race, parity and overflow events set no ``STATUS`` flag. ``RACE_ROW`` still takes
+       the scan line of a race or parity event.
 
 Resets
 ------
@@ -522,24 +534,27 @@ leaves reset.
        domain and keep running. A ``TABLE`` write in flight gets no response and may or may
        not reach the table, so the host starts the band's update again with write 1.
 
-No port accepts a transfer while the logic behind it is in reset. While the link domain or
-the core domain is in reset, link pairs are dropped without counting as an overflow. While
+No port accepts a transfer while the logic behind it is in reset. The link input takes pairs
+sampled from the second ``clk_link`` edge after ``rst_link_n`` and ``rst_core_n`` are both
+high. Pairs sampled earlier are dropped without counting as an overflow. While
 the host domain is in reset, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 at once, and
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and ``cfg_irq`` are 0 from the first
 ``clk_cfg`` edge in the reset. While the core domain is in reset, the panel outputs are 0
 from the first core clock edge in the reset, and ``TABLE`` accesses and ``SCAN_JUMP`` writes
-get SLVERR.
+get SLVERR. From that edge ``SCAN_ROW`` reads 2,592, ``RACE_ROW``, ``BAND_SELECT_*``,
+``BAND_READY_*`` and ``UPDATE_STATE`` read 0, and a refused ``TABLE`` read returns 0.
 
-A transfer in the first cycle after a reset ends is accepted as in normal operation: the
-first link pair after a link or core reset is taken if it carries frame start, and the
-first AXI access after a host reset is served.
+The first link pair that the link input takes after a link or core reset begins a row if
+it carries frame start. The first AXI access after a host reset is served as in normal
+operation.
 
 Only both ``rst_core_n`` and ``rst_cfg_n`` low together (power-on) reset the clock mux and the
 divider. ``clk_a`` and ``clk_b`` must both run during that reset, because each source's mux
-flip-flops are reset on its own clock. The core clock stops and ``cfg_clk_out`` is held low
-during a power-on reset, so the panel outputs, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready`` and ``cfg_irq`` keep their power-up values until their clocks start after
-it. When both pins rise together, the core clock starts at the seventh rising edge of the
+flip-flops are reset on its own clock. The core clock stops during a power-on reset, and
+``cfg_clk_out`` does not rise in it. It is low from the first core clock edge in the reset and
+keeps its level where none comes. The panel outputs, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready`` and ``cfg_irq`` keep their power-up values until their clocks give an edge
+in the reset. When both pins rise together, the core clock starts at the seventh rising edge of the
 selected source, the core domain leaves reset after two core clock edges, ``cfg_clk_out``
 first rises at the third core clock edge, and the host domain leaves reset after two
 ``clk_cfg`` edges (the fifth core clock edge).

@@ -118,6 +118,19 @@ With both w and w + 1 read, that is at most 16/s cycles for a horizontal source 
 cycles at s = 0.75. Words of one phase arrive every 72 core cycles at 120 Hz and every 54 at
 90 Hz (eight words of four pairs at 450 MHz), so the writer is never slaved to the reader.
 
+A row that meets its deadline can still have its last word on the way when line y - 5 starts,
+because the last pair passes the link input register, the FIFO with its pointer synchronizer
+and the packer before it reaches a write slot, and the reader fetches the first words of a line
+within a few cycles of its start. Word 319 has phase 7, so a read of the phase-7 banks takes the
+newest word for its address: the packer's output if it holds a phase-7 word for that address,
+else the phase-7 slot's word, else the bank's. The compare uses the read's registered address,
+and the choice sits between the bank and the crossbar. Every earlier word of a row ends at least
+four pairs (8.9 ns) earlier, and without the rule rows raced only when their last pair came
+5.43 ns or less before the line start at 120 Hz (5.75 ns at 90 Hz), so those words are in their
+banks in time. With the rule, the bench's deadline run reads every row whole at 120 Hz when its
+last pair is sampled up to 1.05 ns after line y - 5 starts, and sees a race at 1.09 ns
+(``+deadline_lead_ps`` of -1050 and -1100).
+
 Coordinates
 -----------
 
@@ -125,7 +138,7 @@ Source points are 24-bit two's complement values relative to the image centre (1
 with 12 integer and 12 fraction bits, a range of +/-2,048 pixels. Increments are 20-bit with
 12 fraction bits. The worst drift over a line is 2,559 half-LSBs, 0.31 pixel, and the model
 reproduces it exactly. The supported horizontal step is 0.75 to 1.25 source pixels per
-output pixel.
+output pixel in magnitude, in either direction.
 
 Per line the coordinate unit adds (du/dy, dv/dy) to the line start point, and per pixel it
 adds (du/dx, dv/dx), each in one cycle. The accumulators never wrap. A sum that leaves the
