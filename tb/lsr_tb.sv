@@ -1593,13 +1593,14 @@ module lsr_tb;
 
   task automatic test_restart();
     int band = 5;
+    int stale_line = 9;
     int first_line = band * BAND_LINES + 10;
     int read_line = (band + 1) * BAND_LINES - 1;
     int lines_before;
     longint pixels_before;
     longint unsure_before;
-    string what = $sformatf("lines %0d to %0d before the first band read after a core reset", first_line,
-                            read_line);
+    string what = $sformatf("lines %0d and %0d to %0d before the first band read after a core reset", stale_line,
+                            first_line, read_line);
 
     // identity everywhere, and band 0 read in line 2599 and scanned in line 0
     start(0);
@@ -1626,15 +1627,21 @@ module lsr_tb;
     core_in_reset = 0;
     wait (mon_synced);
 
-    // jump in line 2592, then rewrite the table, each band as one update
+    // Line 9 comes first. Band 0's walk, if kept through the reset, would stand at row 2 there and read
+    // rows 5 and 6 at the reach limit, which the link wrote before the reset, so it would show in the
+    // pixels and not only as a race.
     start_case(what);
     black_before_read = 1;
     lines_before = black_lines;
-    jump_to(first_line);
+    jump_to(stale_line);
     clear_flags(4'hF, "clear after the core reset");
+    wait_line(stale_line, 100);
+    jump_to(first_line);
     wait_line(first_line, 2800);
     check_flags($sformatf("flags after line %0d", first_line), 1);
-    clear_flags(4'h7, "clear after the first black line");
+    clear_flags(4'h7, "clear after the first black lines");
+
+    // rewrite the table, each band as one update
     for (int index = 0; index < BANDS; index++)
       update_band(index, identity_band(index), "band rewritten after the core reset");
 
