@@ -113,10 +113,8 @@ proc signal_nets {block} {
   return $nets
 }
 
-if {$::env(ECO_KIND) eq "patch"} {
-  # Run r28 (a probe on run r27's rerouted database): after a repair round had changed 131 nets, their
-  # detailed route alone, every other wire kept, ended with 0 violations in 15 minutes at 8 threads,
-  # where rerouting every signal net takes about 25 minutes at 14 and moves wires that the repairs timed.
+# nets of the pins in ECO_FREE_PINS lose their wires, so that the router routes them again
+proc free_listed_nets {block} {
   set freed {}
   if {[info exists ::env(ECO_FREE_PINS)] && [file exists $::env(ECO_FREE_PINS)]} {
     set handle [open $::env(ECO_FREE_PINS)]
@@ -135,6 +133,14 @@ if {$::env(ECO_KIND) eq "patch"} {
     }
     close $handle
   }
+  return $freed
+}
+
+if {$::env(ECO_KIND) eq "patch"} {
+  # Run r28 (a probe on run r27's rerouted database): after a repair round had changed 131 nets, their
+  # detailed route alone, every other wire kept, ended with 0 violations in 15 minutes at 8 threads,
+  # where rerouting every signal net takes about 25 minutes at 14 and moves wires that the repairs timed.
+  set freed [free_listed_nets $block]
   set open 0
   foreach net [signal_nets $block] {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
@@ -168,7 +174,10 @@ if {$::env(ECO_KIND) eq "route"} {
     odb::dbWire_destroy $wire
     incr removed
   }
-  puts "eco: wires of $removed signal nets removed, $kept clock nets keep theirs; the block is routed again from its guides"
+  # a clock pin that the router finds without access point has its net routed again as well (run r38:
+  # DRT-1231 at link_fifo.entry[18].entry_gate.icg_clone1/CLK, ten minutes into the route)
+  set freed [free_listed_nets $block]
+  puts "eco: wires of $removed signal nets removed, $kept clock nets keep theirs ([llength $freed] freed at pins without access); the block is routed again from its guides"
   source $::env(ECO_ROOT)/flow/supplies.tcl
   detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -verbose 1
   set fillers {}

@@ -8,10 +8,11 @@
 #   3. if a repair round changed anything, route the block again from its guides and place fill;
 #   4. the touch-up rounds (+STEPS:CORNER:MODE), if any: extract the rerouted database, run each
 #      round against that SPEF as in step 2, then route in detail only the nets that they changed
-#      (ECO_KIND=patch), every other wire kept; where the router stops on a pin without access point
-#      (DRT-1231) the session runs again with that pin's net freed as well, three times at most;
+#      (ECO_KIND=patch), every other wire kept;
 #   5. each swap round (swap:CORNER:MODE for setup, holdswap:CORNER:MODE for hold), in order: extract
 #      again, then threshold-voltage swaps, which change no wire.
+# Where a detailed route of step 3 or 4 stops on a pin without access point (DRT-1231), its session
+# runs again with that pin's net freed as well, three times at most.
 # usage: eco_rounds.sh IN OUT REPORTS LOGS "ROUND ..."
 # env ECO_TOOL: the openroad command line with its thread count
 set -u
@@ -29,6 +30,26 @@ session() {
   local status=$?
   grep '^eco: ' "$log"
   if [ $status != 0 ]; then tail -20 "$log"; echo "eco_rounds: FAIL: $(basename "$log" .log)"; exit 1; fi
+}
+
+# A detailed route session (KIND route or patch); where the router stops on a pin without access point
+# (DRT-1231) the session runs again with that pin's net freed as well, three times at most.
+route_with_retries() {
+  local kind=$1 from=$2 to=$3 pins=$4 stem=$5 try log status pin
+  : > "$pins"
+  for try in 1 2 3; do
+    log=${stem}_$try.log
+    env ECO_ROOT="$root" ECO_REPORT="$reports" ECO_KIND=$kind ECO_IN="$from" ECO_OUT="$to" \
+      ECO_FREE_PINS="$pins" ECO_CORNER="$corner" ECO_MODE="$mode" $ECO_TOOL "$root/flow/eco.tcl" > "$log" 2>&1
+    status=$?
+    grep '^eco: ' "$log"
+    if [ $status = 0 ]; then grep -E 'Number of violations' "$log" | tail -1; return 0; fi
+    pin=$(grep -o 'ERROR DRT-1231\] Pin .* does not have access point' "$log" | head -1 \
+          | sed 's/^ERROR DRT-1231\] Pin //; s/ does not have access point$//')
+    if [ -z "$pin" ] || [ $try = 3 ]; then tail -20 "$log"; echo "eco_rounds: FAIL: $kind route, try $try"; exit 1; fi
+    echo "eco_rounds: $kind route stopped on DRT-1231 at $pin; its net is freed for the next try"
+    echo "$pin" >> "$pins"
+  done
 }
 
 repairs=(); touches=(); swaps=()
@@ -68,9 +89,7 @@ if [ ${#repairs[@]} -gt 0 ]; then
   done
   if [ $changed = 1 ]; then
     next=$results/5_route_eco_routed.odb
-    session "$logs/5_4_eco_route.log" ECO_KIND=route ECO_IN="$current" ECO_OUT="$next" \
-      ECO_CORNER="$corner" ECO_MODE="$mode"
-    grep -E 'DRT-0199|Number of violations' "$logs/5_4_eco_route.log" | tail -1
+    route_with_retries route "$current" "$next" "$reports/eco_route_free_pins.txt" "$logs/5_4_eco_route"
     current=$next
   fi
 fi
@@ -97,21 +116,7 @@ if [ ${#touches[@]} -gt 0 ]; then
   done
   if [ $touched = 1 ]; then
     next=$results/5_route_eco_touch_routed.odb
-    pins=$reports/eco_patch_free_pins.txt
-    : > "$pins"
-    for try in 1 2 3; do
-      log=$logs/5_4_eco_touch_patch_$try.log
-      env ECO_ROOT="$root" ECO_REPORT="$reports" ECO_KIND=patch ECO_IN="$current" ECO_OUT="$next" \
-        ECO_FREE_PINS="$pins" ECO_CORNER="$corner" ECO_MODE="$mode" $ECO_TOOL "$root/flow/eco.tcl" > "$log" 2>&1
-      status=$?
-      grep '^eco: ' "$log"
-      if [ $status = 0 ]; then grep -E 'Number of violations' "$log" | tail -1; break; fi
-      pin=$(grep -o 'ERROR DRT-1231\] Pin .* does not have access point' "$log" | head -1 \
-            | sed 's/^ERROR DRT-1231\] Pin //; s/ does not have access point$//')
-      if [ -z "$pin" ] || [ $try = 3 ]; then tail -20 "$log"; echo "eco_rounds: FAIL: patch route, try $try"; exit 1; fi
-      echo "eco_rounds: patch route stopped on DRT-1231 at $pin; its net is freed for the next try"
-      echo "$pin" >> "$pins"
-    done
+    route_with_retries patch "$current" "$next" "$reports/eco_patch_free_pins.txt" "$logs/5_4_eco_touch_patch"
     current=$next
   fi
 fi
