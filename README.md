@@ -25,8 +25,15 @@ the hand-off; its own clock check misses core skew at FF (81.1 ps, limit 80), co
 e47f63c, the clock trunk routed first on M6 and M7, built on r36's placement) meets core skew
 (62.3 ps) and cfg insertion (392.1 ps) and misses core insertion (400.5 ps at SS); its sign-off
 fails the grid and IR drop checks, because 18 trunk buffers were left off the supply nets (fixed
-in commit 7621f0e, not yet built), and passes the other 25. Release 1.0 (tag `v1.0`) is run r23 of commit 949750c, SIGNOFF
+in commit 7621f0e), and passes the other 25. Release 1.0 (tag `v1.0`) is run r23 of commit 949750c, SIGNOFF
 OPEN. Release 1.1 is not tagged.
+
+The RTL has changed since those layouts (commit 25468ba): the core ignores host requests while the
+host domain is in reset, the lines before the first band read after a core reset are black, the
+phase-7 banks return a word that still waits in the packer or its slot, and the link input has one
+register. All twelve bench runs pass on it, with coverage and the mutant bars (commit 7eefb97). No
+layout of this RTL has been through sign-off: run r38, a `make signoff` of commit 0f714dc from a
+clean checkout, routed it and was stopped in its ECO (record r38).
 
 ## Targets and results
 
@@ -41,9 +48,9 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Line start to first pixel at the east pins | 13 core cycles at most, equal in both modes | 13 in func120 and in func90, every line measured | bench, commit 5dc520b |
 | Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.9 ps at SS, 492.5 against 490.6 ps at FF, 72 switches | r34 |
 | Lines after a mode switch without a race flag | the first 12 | met on RTL, the synthesized and the final netlist (`test=switch`) | r27 |
-| Bench runs on RTL | all pass | all pass | r27 |
-| Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 20 of 20 (survivors in `doc/known_weaknesses.rst`) | r27 |
-| Line and branch coverage | 90% | passes (99.7% lines, 98.3% branches) | r27 |
+| Bench runs on RTL | all pass | all twelve pass (three new: `poweron`, `restart`, `deadline`) | bench, commit 7eefb97 |
+| Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 19 of 20 (survivors in `doc/known_weaknesses.rst`) | commit 7eefb97 |
+| Line and branch coverage | 90% | passes (99.7% lines, 98.4% branches) | commit 7eefb97 |
 | Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps) | r34, r32, r27 |
 | Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r34 |
 | Hold, routed, shift | 0 | met at SS, TT and FF (+10.0 ps at FF; r32: +7.4 ps, r29: -0.018 ps, r23: -12.1 ps) | r34, r32, r29, r23 |
@@ -57,7 +64,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r34 |
 | Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
 | Power | | 96.45 mW, passes its limit (estimate) | r34 |
-| Four-state simulation after reset | no unknown control output | every control output known after reset | r34 |
+| Four-state simulation after reset | no unknown control output | every control output known after reset (r34); with host accesses after reset, every access answered and every register read known on the synthesized netlist of commit 25468ba (fails on commit de8b236's) | r34, synthesis of 25468ba |
 | Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r34 |
 | Hand-off views | GDS, LEF, Liberty of the modes at SS and FF with early copies, netlist, SPEF, SDC, pin order | written by `make views`; timed against the block (`make views-compare`) on r34's database with the present scripts: input hold limits up to 28.0 ps optimistic, earliest output arrivals at most 10.0 ps late (before the early copies: `s_axi_rvalid` 124.6 ps late); on r37's views 37.4 and 9.6 ps; so flat timing or 40 ps of margin across the boundary | r34 (84a08e6, views written again), r37 (e47f63c) |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) from a clean checkout; r37: SIGNOFF FAIL, 25 passed, grid and IR drop failing on the 18 trunk buffers off the supply nets | r34 (84a08e6), r37 (e47f63c) |
@@ -75,8 +82,8 @@ routed trunk.
 
 Open: core insertion through the mux (400.5 ps at SS in run r37 against 350; `signoff/pending`,
 after four attempts, with the latency budget in the specification, section Clock structure); a
-clean build and sign-off of commit 7621f0e, which puts the trunk's buffers on the supply nets;
-release 1.1.
+layout of the current RTL through sign-off, which also builds commit 7621f0e (the trunk's buffers
+on the supply nets) for the first time to the end (run r38 stopped in its ECO); release 1.1.
 
 ## Tools
 
