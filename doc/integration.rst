@@ -15,7 +15,12 @@ project's own clock check misses core skew at FF (81.1 ps, limit 80), core inser
 SS, limit 350) and cfg insertion (457.1 ps at SS, limit 420). r34's routed database is the base
 for the hand-off. Run r37 (commit e47f63c, the clock trunk routed first on M6 and M7) meets core
 skew and cfg insertion and misses core insertion (400.5 ps), but its sign-off fails the grid and
-IR drop checks on 18 trunk buffers left off the supply nets, so its database is not handed off. Release 1.0 (run r23, commit 949750c) was SIGNOFF OPEN. Every clock is
+IR drop checks on 18 trunk buffers left off the supply nets, so its database is not handed off.
+Both carry the RTL before commit 25468ba. The current RTL differs at the ports in four ways, all
+given in the interface document: host requests are ignored while the host domain is in reset, the
+lines before the first band read after a core reset are black, a row whose last pair comes just
+before its deadline no longer races, and the link input takes pairs from the second ``clk_link``
+edge after its resets rise. No layout of it has passed sign-off yet. Release 1.0 (run r23, commit 949750c) was SIGNOFF OPEN. Every clock is
 distributed by a designed structure (specification, section Clock structure). Figures below that name an older run (r15, r16) were not measured again on the
 structure; each names its run.
 
