@@ -83,6 +83,13 @@ sign-off times it. The shift sessions hold ``scan_en`` at 0 (see
 Timing ECO); a pass with ``scan_en`` free (run r08) had buffered the cfg registers' functional
 inputs, which shift does not use.
 
+The hold repair buffers a net at its driver, so a delay cell that serves one load sits on every
+load. In run r38 the phase-7 slot's ``held_data`` registers drive the banks' write data pins,
+which need hold, and the newest-word choice of the phase-7 reads, a setup path to the race guard.
+Two ``HB4xp67`` cells (120.0 and 132.6 ps) at the register's output then stood in that setup
+path, which read -110.7 ps after detailed routing (``race_guard.port[3].word[0]``). Buffering only
+the macro pins' branch (``insert_buffer -load_pins``) was not tried.
+
 Routing
 -------
 
@@ -94,8 +101,8 @@ non-default rule, and the router's pin access ahead of global routing is left ou
 access was not tried alone.
 
 Global routing still ends over capacity, against the target of none: 25 track units after its
-ten extra iterations in run r34 (M6 13, M2 6, M4 6), 23 in run r36 and 14 in run r37 (M6 4), each
-gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
+ten extra iterations in run r34 (M6 13, M2 6, M4 6), 23 in run r36, 14 in run r37 (M6 4) and 21
+in run r38, each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
 column and the east region (x 384 to 412 um; 20 of 25 in r34, 11 of 14 in r37), horizontal,
 where the bank read data of stores 2 and 3 crosses to the east region's logic; a few lie beside
 the bank columns at y 117.4 um. No trunk net passes through them in r36 or r37. The banks' pins

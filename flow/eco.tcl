@@ -175,7 +175,7 @@ if {$::env(ECO_KIND) eq "route"} {
     incr removed
   }
   # a clock pin that the router finds without access point has its net routed again as well (run r38:
-  # DRT-1231 at link_fifo.entry[18].entry_gate.icg_clone1/CLK, ten minutes into the route)
+  # DRT-1231 at link_fifo.entry[18].entry_gate.icg_clone1/CLK, 42 minutes into the route)
   set freed [free_listed_nets $block]
   puts "eco: wires of $removed signal nets removed, $kept clock nets keep theirs ([llength $freed] freed at pins without access); the block is routed again from its guides"
   source $::env(ECO_ROOT)/flow/supplies.tcl
