@@ -388,3 +388,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations; sign-off: drc, lvs, routing pass
      - 9,939 cells, 45,410 macros
      - ``r37-trunk-routed-at-global-routing.rst``
+   * - r38
+     - 0f714dc, ECO from 7eefb97
+     - ECO swap rounds (stopped; no sign-off)
+     - +6.4 (ECO estimate after the first swap round)
+     - 0
+     - +9.8 in shift at FF (ECO estimate)
+     - 21 track units
+     - 0 router violations after the ECO's reroute and touch-up route
+     - -
+     - ``r38-corrected-rtl-clean-build.rst``

@@ -33,7 +33,9 @@ host domain is in reset, the lines before the first band read after a core reset
 phase-7 banks return a word that still waits in the packer or its slot, and the link input has one
 register. All twelve bench runs pass on it, with coverage and the mutant bars (commit 7eefb97). No
 layout of this RTL has been through sign-off: run r38, a `make signoff` of commit 0f714dc from a
-clean checkout, routed it and was stopped in its ECO (record r38).
+clean checkout, routed it, but after its ECO's touch-up route slew was over the limit at 125 pins
+(113 on the `scan_en` inputs of the link FIFO's clock gates), and it was stopped in the ECO's swap
+rounds (record r38).
 
 ## Targets and results
 
