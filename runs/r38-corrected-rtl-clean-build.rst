@@ -121,9 +121,10 @@ to hold after routing.
 Not reached
 -----------
 
-The run was still in its ECO's swap rounds at 09:25 UTC when the session's work was landed, and
-the stop ended it, so the finishing steps, the complete sign-off, the own checks and the views were
-not run on this RTL. What differs
+The run was stopped in its ECO's swap rounds (the third, a hold swap in func120 at FF) at 09:25
+UTC, since its sign-off could not end before the session's work had to land and the machine was
+needed for a run of the CI on a clean checkout. The finishing steps, the complete sign-off, the own
+checks and the views were not run on this RTL. What differs
 from run r37 and is not yet measured: clock skew and insertion with this tree, IR drop with the
 trunk buffers on the supply nets, power, and every figure that sign-off gives. The build folder
 holds the databases up to the swap rounds; nothing of it is in the repository.
