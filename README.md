@@ -106,9 +106,10 @@ placement, `scripts/check_placed.tcl` (legal macros and cells, every supply pin 
 are SIGNOFF OPEN or PARTIAL. CI's last landing took 1,001 s with its installs.
 
 `make signoff` rebuilds the flow to GDS from the committed files, runs the complete sign-off and
-then the project's own checks, and fails if either fails, in about 2 h 55 min at fifteen cores: run r36 took 15 min from
-synthesis through placement, and run r37 2 h 38 min from the tree step to the end of its own
-checks and views, beside a four-thread probe until 21:08 UTC (its ECO restarted once; 2 min lost). The checks are the
+then the project's own checks, and fails if either fails, in over four hours at fifteen cores (estimated from r38's stages):
+run r38 took 21 min from synthesis through placement, 1 h 46 min to the end of detailed routing
+and 51 min for the ECO's reroute alone (it was stopped before its sign-off), and run r37 took
+2 h 38 min from the tree step to the end of its own checks and views. The checks are the
 clock structure on the
 routed database with its SPEF (`scripts/check_clocks.py`: skew, insertion through the mux and
 to the cfg registers, SLVT share), a four-state simulation of the final netlist through reset
