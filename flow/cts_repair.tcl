@@ -73,6 +73,11 @@ foreach inst $trunk_insts {
 # 0.32 ns, and capacitance over at 9 pins, worst 73.8 fF at link_fifo.read_gray[0] against 46.1 fF).
 repair_design_helper
 
+# scan-enable nets of many clock-gate pins split by place (flow/enable_split.tcl)
+source [file join [file dirname [info script]] enable_split.tcl]
+split_enable_nets $block
+trunk_parasitics
+
 # repair
 # Setup repair is bounded, because clock-gate enables that the tree leaves short of time cannot be
 # mended by sizing and would otherwise hold the step for hours.

@@ -38,6 +38,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # r14: 6,189 hold buffers at FF from the buffer list alone, and global routing overflowed there).
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set lsr_before [llength [[ord::get_db_block] getInsts]]
+# macro input pins on drivers of their own, so that the hold cells serve them alone (each session
+# copies what is shared at its start; after the first, only what an earlier session's cells left)
+source $::env(HOLD_ROOT)/flow/macro_pin_drivers.tcl
+split_macro_pin_drivers [ord::get_db_block]
 
 set ::clock_tree_built 1
 set mode $::env(HOLD_MODE)
