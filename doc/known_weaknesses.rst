@@ -84,11 +84,17 @@ Timing ECO); a pass with ``scan_en`` free (run r08) had buffered the cfg registe
 inputs, which shift does not use.
 
 The hold repair buffers a net at its driver, so a delay cell that serves one load sits on every
-load. In run r38 the phase-7 slot's ``held_data`` registers drive the banks' write data pins,
-which need hold, and the newest-word choice of the phase-7 reads, a setup path to the race guard.
-Two ``HB4xp67`` cells (120.0 and 132.6 ps) at the register's output then stood in that setup
-path, which read -110.7 ps after detailed routing (``race_guard.port[3].word[0]``). Buffering only
-the macro pins' branch (``insert_buffer -load_pins``) was not tried.
+load that misses hold with it. Synthesis shares one inverter between a register's bank write-data
+pins and its other loads, and that inverter's input then misses hold through the bank: in run r38
+the phase-7 slot's ``held_data`` registers drive the banks' write data pins and the newest-word
+choice of the phase-7 reads, a setup path to the race guard, and two ``HB4xp67`` cells (120.0 and
+132.6 ps) at the register's output stood in that setup path, which read -110.7 ps after detailed
+routing (``race_guard.port[3].word[0]``). Since commit 1304b1f each hold session first copies every
+inverter or buffer at a register output whose fanout reaches both macro input pins and other pins
+(``flow/macro_pin_drivers.tcl``), and the copy takes the other loads. Only paths through inverters,
+buffers and hold cells count as reaching a macro: a register whose logic reaches a bank through
+other gates keeps its shared driver, and a hold cell put there still stands in the register's
+other paths.
 
 Routing
 -------
@@ -176,6 +182,15 @@ confirmed (on r20's database after the first session:
 (``wire34449/A`` still 407.9 ps). ``repair_design -max_wire_length 120`` on the same database
 inserted 1,421 buffers, left 106 pins over the limit by the ECO's timer, and its incremental global
 route had not finished when the session was stopped at 25 minutes; it is not in the flow.
+
+Scan-enable nets of clock gates: repair_design built them from placement estimates with up to 104
+loads on one buffer, and after routing they were over the slew limit (run r38 after the touch-up
+route: 113 SE pins of the link FIFO's entry-gate clones, worst 443.9 ps). The ECO's design rounds
+buffered them again, each time timing the new nets without wires, so they read within the limit
+until the next route. Since commit 1304b1f the tree step splits every net of scan_en's tree that has
+clock-gate loads among more than 16 loads into groups of at most 16 by place, each with its own
+buffer (``flow/enable_split.tcl``). The ECO's repair sessions still time every net that they create
+without wires, so any buffer that they add to mend slew is judged only after the next route.
 
 The kit's HB delay cells are allowed only around hold repair. Allowed for a whole repair session,
 ``repair_design`` took HB1xp67 as its buffer on long wires (runs r19 and r20; in r20 slew came

@@ -901,12 +901,16 @@ Routing and the timing ECO take fourteen threads, every other stage eight.
    * - Clock tree
      - The clock structure of section Clock structure in place of the tree builder, the chains
        ordered by leaf clock net, the trunk routed alone and extracted, tap and branch trim, the
-       trunk's wires removed, then slew and capacitance repair, and setup repair of 300
-       iterations at most. Hold is then repaired in func120 at FF, in shift at FF and
-       in func120 at SS, a session each, with the kit's HB delay cells allowed.
+       trunk's wires removed, then slew and capacitance repair, the scan-enable nets that
+       reach clock gates split by place into groups of at most 16 loads, each with its own
+       buffer, and setup repair of 300 iterations at most. Hold is then repaired in func120
+       at FF, in shift at FF and in func120 at SS, a session each, with the kit's HB delay
+       cells allowed; each session first gives macro input pins an inverter or buffer of
+       their own where a register's output shares one with other loads.
      - ``flow/cts_setup.tcl``, ``flow/clock_structure.tcl``, ``flow/clock_trim.tcl``,
        ``flow/trunk_route.tcl``, ``flow/cts_repair.tcl``, ``flow/cts.mk``,
-       ``flow/scan_reorder.tcl``, ``flow/hold_repair.tcl``
+       ``flow/scan_reorder.tcl``, ``flow/enable_split.tcl``, ``flow/hold_repair.tcl``,
+       ``flow/macro_pin_drivers.tcl``
    * - Global routing
      - The trunk routed alone first on M6 and M7 with its ``clk_trunk`` rule, then every net
        on M2 to M7, and the trunk's own guides put back. Capacity held back is 0.25 on M2 and
@@ -921,10 +925,13 @@ Routing and the timing ECO take fourteen threads, every other stage eight.
    * - Timing ECO
      - The routed database extracted (OpenRCX) in a session of its own; against that SPEF,
        slew, capacitance and setup repair in func120 at SS, then hold repair in func120 and
-       in shift at FF, a session each, with the other cells held in place; the block routed
-       again from its guides; extracted again, then setup in func120 at SS by
-       threshold-voltage swaps alone (every cell of every failing path to SLVT, in rounds, up
-       to 20% of the cells in SLVT). No session that writes a database has extracted.
+       in shift at FF, TT and SS, and slew and hold once more, a session each, with the other
+       cells held in place; the block routed again from its guides, the clock nets keeping
+       their wires; extracted again, touch-up rounds of the same repairs and a detailed route
+       of the nets that they changed alone; then, each on a new extraction, setup in func120
+       at SS by threshold-voltage swaps alone (every cell of every failing path to SLVT, in
+       rounds, up to 20% of the cells in SLVT), hold swaps one step slower in shift and
+       func120 at FF, and setup swaps again. No session that writes a database has extracted.
      - ``flow/eco.tcl``, ``flow/eco_rounds.sh``
    * - Finishing
      - Fill, final report, GDS merge, and the hand-off views.
