@@ -84,6 +84,12 @@ flow-route: flow-grt
 #                              limit at 20 pins at SS, six of them behind hold cells whose nets the ECO had
 #                              timed without wires; in run r28, a probe of these rounds on r27's rerouted
 #                              database, the ECO's timer read slew over at no pin after them)
+#   ++design:slow:func120, ++hold:fast:func120, ++hold:fast:shift
+#                              a second touch-up pass on the database that the first one routed, slew
+#                              repair and hold again, then a detailed route of what it changed (run r39:
+#                              after the first touch-up route slew was over the limit at 28 pins at SS,
+#                              on nets that its setup round had changed and timed without wires: the
+#                              link FIFO's read-select buffers and the inputs of cloned gates)
 #   swap:slow:func120          threshold-voltage swaps on what setup paths still miss (faster cells,
 #                              so hold only gains room for the swaps after them)
 #   holdswap:fast:shift, holdswap:fast:func120
@@ -101,6 +107,7 @@ flow-route: flow-grt
 ECO_ROUNDS ?= design,setup:slow:func120 hold:fast:func120 hold:fast:shift hold:typical:func120 \
               hold:typical:shift hold:slow:shift design:slow:func120 hold:fast:func120 hold:fast:shift \
               +design,setup:slow:func120 +hold:fast:func120 +hold:fast:shift \
+              ++design:slow:func120 ++hold:fast:func120 ++hold:fast:shift \
               swap:slow:func120 holdswap:fast:shift holdswap:fast:func120 swap:slow:func120
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lsr/base
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/lsr/base

@@ -9,6 +9,8 @@
 #   4. the touch-up rounds (+STEPS:CORNER:MODE), if any: extract the rerouted database, run each
 #      round against that SPEF as in step 2, then route in detail only the nets that they changed
 #      (ECO_KIND=patch), every other wire kept;
+#   4b. a second touch-up pass (++STEPS:CORNER:MODE), if any, the same on the database that the first
+#      pass routed, for what its route left (its files are named touch2);
 #   5. each swap round (swap:CORNER:MODE for setup, holdswap:CORNER:MODE for hold), in order: extract
 #      again, then threshold-voltage swaps, which change no wire.
 # Where a detailed route of step 3 or 4 stops on a pin without access point (DRT-1231), its session
@@ -52,12 +54,13 @@ route_with_retries() {
   done
 }
 
-repairs=(); touches=(); swaps=()
+repairs=(); touches=(); touches2=(); swaps=()
 for round in $rounds; do
   IFS=: read -r steps corner mode <<< "$round"
   [ -n "$steps" ] && [ -n "$corner" ] && [ -n "$mode" ] \
     || { echo "eco_rounds: FAIL: round '$round' is not STEPS:CORNER:MODE"; exit 2; }
   if [ "$steps" = swap ] || [ "$steps" = holdswap ]; then swaps+=("$round")
+  elif [ "${steps#++}" != "$steps" ]; then touches2+=("${round#++}")
   elif [ "${steps#+}" != "$steps" ]; then touches+=("${round#+}")
   else repairs+=("$round"); fi
 done
@@ -93,19 +96,23 @@ if [ ${#repairs[@]} -gt 0 ]; then
     current=$next
   fi
 fi
-if [ ${#touches[@]} -gt 0 ]; then
-  IFS=: read -r steps corner mode <<< "${touches[0]}"
-  spef=$reports/eco_touch.spef
-  session "$logs/5_4_eco_touch_0_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
+# one touch-up pass: extract the database, run each of its rounds against that SPEF, then route in
+# detail only the nets that they changed; pass 1 names its files touch_, pass 2 touch2_
+touch_pass() {
+  local tag=$1; shift
+  local spef stale number touched round name next
+  IFS=: read -r steps corner mode <<< "$1"
+  spef=$reports/eco_$tag.spef
+  session "$logs/5_4_eco_${tag}_0_extract.log" ECO_KIND=extract ECO_IN="$current" ECO_SPEF="$spef" \
     ECO_CORNER="$corner" ECO_MODE="$mode"
-  stale=$reports/eco_touch_changed_nets.txt
+  stale=$reports/eco_${tag}_changed_nets.txt
   : > "$stale"
   number=0
   touched=0
-  for round in "${touches[@]}"; do
+  for round in "$@"; do
     number=$((number + 1))
     IFS=: read -r steps corner mode <<< "$round"
-    name=touch_${number}_${steps//,/_}_${mode}_${corner}
+    name=${tag}_${number}_${steps//,/_}_${mode}_${corner}
     next=$results/5_route_eco_$name.odb
     python3 "$root/flow/spef_drop_nets.py" --spef "$spef" --nets "$stale" --out "$reports/eco_round.spef" \
       || { echo "eco_rounds: FAIL: SPEF for round $name"; exit 1; }
@@ -115,11 +122,13 @@ if [ ${#touches[@]} -gt 0 ]; then
     current=$next
   done
   if [ $touched = 1 ]; then
-    next=$results/5_route_eco_touch_routed.odb
-    route_with_retries patch "$current" "$next" "$reports/eco_patch_free_pins.txt" "$logs/5_4_eco_touch_patch"
+    next=$results/5_route_eco_${tag}_routed.odb
+    route_with_retries patch "$current" "$next" "$reports/eco_${tag}_patch_free_pins.txt" "$logs/5_4_eco_${tag}_patch"
     current=$next
   fi
-fi
+}
+if [ ${#touches[@]} -gt 0 ]; then touch_pass touch "${touches[@]}"; fi
+if [ ${#touches2[@]} -gt 0 ]; then touch_pass touch2 "${touches2[@]}"; fi
 number=0
 for round in "${swaps[@]}"; do
   number=$((number + 1))
@@ -136,4 +145,4 @@ for round in "${swaps[@]}"; do
   current=$next
 done
 cp "$current" "$out"
-echo "eco_rounds: ${#repairs[@]} repair, ${#touches[@]} touch-up and ${#swaps[@]} swap rounds, written $out"
+echo "eco_rounds: ${#repairs[@]} repair, ${#touches[@]} + ${#touches2[@]} touch-up and ${#swaps[@]} swap rounds, written $out"
