@@ -35,6 +35,14 @@ of the RTL that the old bench passed. The survivors stay counted:
   overwritten, and the interface document leaves that cycle open; a probe counted 9,256 pairs
   lost against 9,258 in the errors run, with equal flags and pixels.
 
+``test=poweron`` fails when every variable starts at 1: in sign-off's gate simulation of run r39
+on the synthesized netlist (starting values of seed 1 and all ones) and on the final netlist (all
+ones), and on the RTL with ``+verilator+rand+reset+1``: no line start is seen within 64 cycles of
+the reset's end, the first comes one line later, and ``SCAN_ROW`` reads 2,593 in it. The RTL passes
+with random starting values of seed 1 and in sign-off's bench check. Whether the block's outputs or
+the monitor (which detects a line start as a rise of ``pix_hsync`` from its own last sample, itself
+a starting value) is at fault has not been found.
+
 The line-start-to-first-pixel latency (13 core cycles in both modes) is measured from the cycle
 before ``pix_hsync`` rises, as the interface document defines the line start. A design that
 delayed every panel output equally would show the same figure.
@@ -72,6 +80,11 @@ Its own weaknesses:
 - Clock gates are cloned by the structure (1,211 copies). Each copy takes its gate's enable and
   test enable, and the enable nets are buffered by the slew repair after the tree step.
 
+The tree step builds each bank's gated clock net for the macro's clock pin alone. The
+newest-word choice's ``read_address_held`` registers (store 3, banks 2 and 3) take that clock, and
+in run r39 8 of their clock pins read 250.9 ps of slew at TT against sign-off's 60 ps clock slew
+limit.
+
 Hold
 ----
 
@@ -107,8 +120,8 @@ non-default rule, and the router's pin access ahead of global routing is left ou
 access was not tried alone.
 
 Global routing still ends over capacity, against the target of none: 25 track units after its
-ten extra iterations in run r34 (M6 13, M2 6, M4 6), 23 in run r36, 14 in run r37 (M6 4) and 21
-in run r38, each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
+ten extra iterations in run r34 (M6 13, M2 6, M4 6), 23 in run r36, 14 in run r37 (M6 4), 21
+in run r38 and 19 in run r39 (M6 9), each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
 column and the east region (x 384 to 412 um; 20 of 25 in r34, 11 of 14 in r37), horizontal,
 where the bank read data of stores 2 and 3 crosses to the east region's logic; a few lie beside
 the bank columns at y 117.4 um. No trunk net passes through them in r36 or r37. The banks' pins
@@ -191,6 +204,18 @@ until the next route. Since commit 1304b1f the tree step splits every net of sca
 clock-gate loads among more than 16 loads into groups of at most 16 by place, each with its own
 buffer (``flow/enable_split.tcl``). The ECO's repair sessions still time every net that they create
 without wires, so any buffer that they add to mend slew is judged only after the next route.
+
+The touch-up rounds time what they change without wires too: in run r39 the first touch-up's setup
+round cloned gates and resized the link FIFO's read-select buffers, read slew over at no pin, and
+after its route slew was over the limit at 28 pins (25 in sign-off, worst ``clone35533/A``
+410.7 ps at SS). Since commit 41cc1d8 a second touch-up pass repairs slew and hold again on the
+database that the first one routed; on r39's database it read slew over at no pin after its own
+route (run r40, by the ECO's timer).
+
+Output hold in shift: the ECO's shift sessions hold ``scan_en`` at 0, and its extraction sets no via
+resistance; at the ``s_axi_rdata`` ports sign-off read hold -16.0 ps at FF on run r39's database
+(11 ports) where the ECO's timer read at least 9.6 ps, so no hold round mended them. Which of the
+two causes the difference was not separated.
 
 The kit's HB delay cells are allowed only around hold repair. Allowed for a whole repair session,
 ``repair_design`` took HB1xp67 as its buffer on long wires (runs r19 and r20; in r20 slew came

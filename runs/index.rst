@@ -398,3 +398,23 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations after the ECO's reroute and touch-up route
      - -
      - ``r38-corrected-rtl-clean-build.rst``
+   * - r39
+     - 1304b1f, clean checkout, one ``make signoff``
+     - GDS, complete sign-off (SIGNOFF FAIL: electrical, slack, gatesim), own checks
+     - +0.2 (routed, sign-off)
+     - 0
+     - +9.6 at FF in func120; -16.0 in shift at FF (output hold)
+     - 19 track units
+     - 0 router violations; sign-off: lvs, routing pass
+     - -
+     - ``r39-clean-build-corrected-rtl.rst``
+   * - r40
+     - 41cc1d8, ECO from r39's first touch-up route
+     - ECO (second touch-up pass and swaps), stopped before its sign-off
+     - +4.4 (ECO estimate after the swaps)
+     - 0
+     - +10.0 in shift at FF (ECO estimate)
+     - -
+     - 0 router violations after the second touch-up route
+     - -
+     - ``r40-second-touch-up-pass.rst``
