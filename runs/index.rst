@@ -400,7 +400,7 @@ overflow is the global router's. A dash means the stage was not reached.
      - ``r38-corrected-rtl-clean-build.rst``
    * - r39
      - 1304b1f, clean checkout, one ``make signoff``
-     - GDS, complete sign-off (SIGNOFF FAIL: electrical, slack, gatesim), own checks
+     - GDS, complete sign-off (SIGNOFF FAIL: electrical, slack, clocks, goals, gatesim), own checks
      - +0.2 (routed, sign-off)
      - 0
      - +9.6 at FF in func120; -16.0 in shift at FF (output hold)

@@ -46,7 +46,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells (synthesis) | about 48,000 planned, 144,000 at most | 51,262 (46,446 without buffers and ties) | r27 |
+| Cells (synthesis) | about 48,000 planned, 144,000 at most | 51,262 (46,446 without buffers and ties); current RTL 53,319 | r27, r39 (1304b1f) |
 | Crossbar width (`FETCH_WORDS`) | 2 to 4 | 4 (2 cannot serve every footprint) | r01 |
 | Outline | 52% utilization at 2.5:1, at most 102,438 um2 | core 502.362 x 200.88 um, die 504.52 x 203.04 um (102,437.7 um2): passes; current RTL: die 505.44 x 203.58 um (102,897 um2), fails, since `flow/floorplan.py` sizes the core from the synthesized cells' area at 52% | r27, r39 (1304b1f) |
 | Throughput | 786 Mpixel/s | 786.6 Mpixel/s | r27 |
@@ -59,12 +59,12 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps); current RTL: +0.2 ps in func120 at SS, func90 +291.5 ps | r34, r32, r27, r39 (1304b1f) |
 | Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r34 |
 | Hold, routed, shift | 0 | met at SS, TT and FF (+10.0 ps at FF; r32: +7.4 ps, r29: -0.018 ps, r23: -12.1 ps); current RTL: fails at FF, output hold -16.0 ps at 11 `s_axi_rdata` ports | r34, r32, r29, r23, r39 (1304b1f) |
-| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps) | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b) |
-| Insertion to the cfg registers, SS | 420 ps | 392.1 ps, passes (r34: 457.1 ps; r18: 417.7 ps) | r37 (e47f63c), r34 (84a08e6), r18 (5dc520b) |
-| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps) | r37 (e47f63c), r34 (84a08e6) |
+| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock, fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f) |
+| Insertion to the cfg registers, SS | 420 ps | 392.1 ps, passes (r34: 457.1 ps; r18: 417.7 ps); current RTL from a clean checkout: 356.2 ps, passes | r37 (e47f63c), r34 (84a08e6), r18 (5dc520b), r39 (1304b1f) |
+| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f) |
 | Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r34 |
 | Slew / capacitance | 0.32 ns / Liberty's | within the limits at every pin, mode and corner (r27: slew over at 20 / 1 / 0 pins at SS / TT / FF; r23: 92 / 46 / 49); current RTL: slew over at 25 / 22 / 22 pins (r39), at no pin by the ECO's timer after the second touch-up pass (r40, no sign-off) | r34, r27, r23, r39 (1304b1f), r40 (41cc1d8) |
-| SLVT share of cells | 25% at most | 9.45% | r34 |
+| SLVT share of cells | 25% at most | 9.45%; current RTL 12.74% | r34, r39 (1304b1f) |
 | Global routing | no overflow | 14 track units over after the extra iterations, each gcell one over, most between channel 3's banks and the east region (r34: 25; current RTL: 19) | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f) |
 | Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r34 |
 | Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
