@@ -43,6 +43,10 @@ with random starting values of seed 1 and in sign-off's bench check. Whether the
 the monitor (which detects a line start as a rise of ``pix_hsync`` from its own last sample, itself
 a starting value) is at fault has not been found.
 
+The four-state simulation of run r39's final netlist answers only the first three of its six host
+accesses after reset: the ``TABLE`` access and the three after it get no response, where the
+synthesized netlist of the same RTL answers all six. The cause has not been looked for.
+
 The line-start-to-first-pixel latency (13 core cycles in both modes) is measured from the cycle
 before ``pix_hsync`` rises, as the interface document defines the line start. A design that
 delayed every panel output equally would show the same figure.

@@ -150,3 +150,32 @@ grid and IR drop checks pass with the trunk buffers on the supply nets, which r3
   netlist fails with seed 1 too. So it is not a fault of the layout. Whether the block or the bench's monitor is at fault (the monitor takes a
   line start as a rise of ``pix_hsync`` and keeps its own last value of the pin, which starts at
   the power-up value as well) was not established in this session.
+
+Own checks
+----------
+
+The clock check (``scripts/check_clocks.py``, func120 with the final SPEF)::
+
+    core late: 333.7 ps at store[2].store_column.write_slot[1].held_data[211]$_DFF_P_/CLK, 484.0 ps at store[3].store_column.bank_slice[3].newest_word.read_address_held[7]$_DFF_P_/CLK
+    FIGURE core_skew_late_ps 150.25 80 FAIL
+    FIGURE core_skew_early_ps 133.28 80 FAIL
+    FIGURE core_insertion_ps 484.00 350 FAIL
+    cfg sinks: 193, latest 356.2 ps at regs.host_wdata[0]$_SDFF_PP0_/CLK
+    FIGURE cfg_insertion_ps 356.16 420 PASS
+    FIGURE slvt_share_pct 12.74 25 PASS
+
+At FF: core skew 129.7 ps late and 114.5 ps early, core insertion 350.3 ps, cfg insertion 232.4 ps.
+The latest core sinks are the newest-word registers on the bank's gated clock (see Clock slew
+above); cfg insertion is met from a clean checkout for the first time (r37: 392.1 ps on a build
+continued from r36's folder).
+
+The four-state simulation of the final netlist (``scripts/four_state_sim.py``) fails::
+
+    host accesses after reset: 3 of 6 answered; read UPDATE_STATE_first 00000000, SCAN_ROW_first 00000a20, TABLE unanswered, UPDATE_STATE_second unanswered, SCAN_ROW_second unanswered
+    FAIL: 3 of 6 host accesses got no response
+
+Every output is known after reset (``pix_hsync`` changes 4 times, none unknown); the ``TABLE``
+access gets no response, and neither do the accesses after it. On the synthesized netlist of the
+same RTL (commit 25468ba) all six were answered. The cause was not looked for: whether it lies in
+the layout's netlist (the tree step's cells, the copies before hold repair, the hold cells) or in
+the simulation of the final netlist is open.

@@ -19,6 +19,9 @@ The ECO's lines (func120 at SS)::
     eco: round 1, 95 failing endpoints, 551 cells swapped, setup -0.4 ps
     eco: round 2, 1 failing endpoints, 9 cells swapped, setup 4.4 ps
     eco: 560 cells swapped to SLVT, SLVT share 12.67% of 65178 cells
+    eco: no hold miss within 5.0 ps in shift at fast; database copied unchanged
+    eco: no hold miss within 5.0 ps in func120 at fast; database copied unchanged
+    eco: func120 slow extracted from .../5_route_eco_holdswap3_func120_fast.odb: setup 4.4 ps (TNS 0.0 ps), hold 20.9 ps (TNS 0.0 ps), slew over at 0 pins, capacitance over at 0 pins
 
 The pass's slew repair added or resized one cell (one new net, one net with changed pins), its
 func120 hold round two (two and two), its shift hold round none; the detailed route of those six
@@ -26,3 +29,10 @@ nets ended with 0 violations after 40 minutes (14:41 to 15:21, sharing the machi
 sign-off). After it the ECO's timer reads slew over the limit at no pin, against 28
 after the first touch-up route; in run r39 that timer and sign-off agreed on the slew count at SS
 (25 after the swaps in both).
+
+The ECO ended at about 15:40 UTC. The flow's finishing steps and sign-off were then started on its
+database (a copy of r39's build folder with the ECO stage's result replaced, and the reuse record of
+the ECO stage written for commit 41cc1d8), and stopped when the work had to land, before sign-off had
+read it, so slew, output hold and the other checks of this database are not measured. The output
+hold in shift at the ``s_axi_rdata`` ports, the clock slew on the bank's gated clock, the die area
+and ``test=poweron`` (record r39) are untouched by this pass.

@@ -36,7 +36,8 @@ first layout of this RTL through sign-off: SIGNOFF FAIL. Slew is over the limit 
 (nets that the ECO's touch-up changed), output hold in shift at FF misses by 16.0 ps at 11
 `s_axi_rdata` ports, clock slew is 250.9 ps at TT (limit 60) at 8 clock pins of registers on a
 bank's gated clock, the die is 102,897 um2 against at most 102,438, and the gate simulation of `test=poweron` fails when every flip-flop starts
-at 1, which the RTL does too (record r39). Run r40 gives r39's database the ECO's second touch-up
+at 1, which the RTL does too; the four-state simulation of its final netlist gets no response to the
+`TABLE` access after reset (record r39). Run r40 gives r39's database the ECO's second touch-up
 pass of commit 41cc1d8, after which the ECO's timer reads slew over the limit at no pin; it was
 stopped before its sign-off (record r40).
 
@@ -69,7 +70,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r34 |
 | Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
 | Power | | 96.45 mW, passes its limit (estimate) | r34 |
-| Four-state simulation after reset | no unknown control output | every control output known after reset (r34); with host accesses after reset, every access answered and every register read known on the synthesized netlist of commit 25468ba (fails on commit de8b236's) | r34, synthesis of 25468ba |
+| Four-state simulation after reset | no unknown control output | every control output known after reset (r34); with host accesses after reset, every access answered and every register read known on the synthesized netlist of commit 25468ba (fails on commit de8b236's); final netlist of the current RTL: outputs known, 3 of 6 host accesses answered (`TABLE` access unanswered), fails | r34, synthesis of 25468ba, r39 (1304b1f) |
 | Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r34 |
 | Hand-off views | GDS, LEF, Liberty of the modes at SS and FF with early copies, netlist, SPEF, SDC, pin order | written by `make views`; timed against the block (`make views-compare`) on r34's database with the present scripts: input hold limits up to 28.0 ps optimistic, earliest output arrivals at most 10.0 ps late (before the early copies: `s_axi_rvalid` 124.6 ps late); on r37's views 37.4 and 9.6 ps; so flat timing or 40 ps of margin across the boundary | r34 (84a08e6, views written again), r37 (e47f63c) |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) from a clean checkout; r37: SIGNOFF FAIL, 25 passed, grid and IR drop failing on the 18 trunk buffers off the supply nets; current RTL: SIGNOFF FAIL, electrical (slew), slack (output hold in shift at FF), clocks (clock slew at 8 pins on a bank's gated clock), goals (die area) and gatesim (`test=poweron` from all-ones starting values) failing, grid and IR drop passing | r34 (84a08e6), r37 (e47f63c), r39 (1304b1f) |
@@ -90,7 +91,8 @@ after four attempts, with the latency budget in the specification, section Clock
 the current RTL (run r39): slew after the ECO's touch-up route (the second touch-up pass of commit
 41cc1d8 has not been through sign-off), output hold in shift at the `s_axi_rdata` ports, the
 clock slew of the registers on a bank's gated clock, the die area, and
-`test=poweron` from all-ones starting values; then one `make signoff` from a clean checkout that
+`test=poweron` from all-ones starting values, the `TABLE` access in the four-state simulation of
+the final netlist; then one `make signoff` from a clean checkout that
 passes; release 1.1.
 
 ## Tools
