@@ -179,3 +179,11 @@ access gets no response, and neither do the accesses after it. On the synthesize
 same RTL (commit 25468ba) all six were answered. The cause was not looked for: whether it lies in
 the layout's netlist (the tree step's cells, the copies before hold repair, the hold cells) or in
 the simulation of the final netlist is open.
+
+The scan shift of the final netlist passes: ``scan_shift_sim: 16 chains shift as described
+(779 cycles)``.
+
+The mode-switch simulation with the layout's delays passes: ``mode_switch_sdf_sim: every mux
+output phase is wide enough at slow and fast`` (narrowest 489.8 ps at SS against 488.0 ps, 492.5 ps
+at FF against 490.9 ps, 72 switches each). The hand-off views were being written when the work
+landed; ``make views-compare`` was not run on them.

@@ -52,7 +52,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Outline | 52% utilization at 2.5:1, at most 102,438 um2 | core 502.362 x 200.88 um, die 504.52 x 203.04 um (102,437.7 um2): passes; current RTL: die 505.44 x 203.58 um (102,897 um2), fails, since `flow/floorplan.py` sizes the core from the synthesized cells' area at 52% | r27, r39 (1304b1f) |
 | Throughput | 786 Mpixel/s | 786.6 Mpixel/s | r27 |
 | Line start to first pixel at the east pins | 13 core cycles at most, equal in both modes | 13 in func120 and in func90, every line measured | bench, commit 5dc520b |
-| Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.9 ps at SS, 492.5 against 490.6 ps at FF, 72 switches | r34 |
+| Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.9 ps at SS, 492.5 against 490.6 ps at FF, 72 switches; current RTL: 489.8 against 488.0 ps at SS, 492.5 against 490.9 ps at FF | r34, r39 (1304b1f) |
 | Lines after a mode switch without a race flag | the first 12 | met on RTL, the synthesized and the final netlist (`test=switch`) | r27 |
 | Bench runs on RTL | all pass | all twelve pass (three new: `poweron`, `restart`, `deadline`) | bench, commit 7eefb97 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 19 of 20 (survivors in `doc/known_weaknesses.rst`) | commit 7eefb97 |
@@ -71,7 +71,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
 | Power | | 96.45 mW, passes its limit (estimate) | r34 |
 | Four-state simulation after reset | no unknown control output | every control output known after reset (r34); with host accesses after reset, every access answered and every register read known on the synthesized netlist of commit 25468ba (fails on commit de8b236's); final netlist of the current RTL: outputs known, 3 of 6 host accesses answered (`TABLE` access unanswered), fails | r34, synthesis of 25468ba, r39 (1304b1f) |
-| Scan shift | all 16 chains | 16 chains shift as described (777 cycles) | r34 |
+| Scan shift | all 16 chains | 16 chains shift as described (777 cycles; current RTL 779) | r34, r39 (1304b1f) |
 | Hand-off views | GDS, LEF, Liberty of the modes at SS and FF with early copies, netlist, SPEF, SDC, pin order | written by `make views`; timed against the block (`make views-compare`) on r34's database with the present scripts: input hold limits up to 28.0 ps optimistic, earliest output arrivals at most 10.0 ps late (before the early copies: `s_axi_rvalid` 124.6 ps late); on r37's views 37.4 and 9.6 ps; so flat timing or 40 ps of margin across the boundary | r34 (84a08e6, views written again), r37 (e47f63c) |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) from a clean checkout; r37: SIGNOFF FAIL, 25 passed, grid and IR drop failing on the 18 trunk buffers off the supply nets; current RTL: SIGNOFF FAIL, electrical (slew), slack (output hold in shift at FF), clocks (clock slew at 8 pins on a bank's gated clock), goals (die area) and gatesim (`test=poweron` from all-ones starting values) failing, grid and IR drop passing | r34 (84a08e6), r37 (e47f63c), r39 (1304b1f) |
 
