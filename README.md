@@ -35,8 +35,8 @@ register. Run r39, one uninterrupted `make signoff` of commit 1304b1f from a cle
 first layout of this RTL through sign-off: SIGNOFF FAIL. Slew is over the limit at 25 pins at SS
 (nets that the ECO's touch-up changed), output hold in shift at FF misses by 16.0 ps at 11
 `s_axi_rdata` ports, clock slew is 250.9 ps at TT (limit 60) at 8 clock pins of registers on a
-bank's gated clock, the die is 102,897 um2 against at most 102,438, and the gate simulation of `test=poweron` fails when every flip-flop starts
-at 1, which the RTL does too; the four-state simulation of its final netlist gets no response to the
+bank's gated clock, the die is 102,897 um2 against at most 102,438, and the gate simulation
+of `test=poweron` fails when every flip-flop starts at 1, which the RTL does too; the four-state simulation of its final netlist gets no response to the
 `TABLE` access after reset (record r39). Run r40 gives r39's database the ECO's second touch-up
 pass of commit 41cc1d8, after which the ECO's timer reads slew over the limit at no pin; it was
 stopped before its sign-off (record r40).
@@ -84,7 +84,8 @@ Closed in sign-off on run r34's database, built by one `make signoff` from a cle
 function on RTL and both netlists, throughput, latency, the mode switch, the outline, setup and
 hold in every mode and corner, slew and capacitance, routing, DRC and LVS, the power grid, scan
 shift, clock slew and the port budgets. Run r37 closes core skew and cfg insertion with the
-routed trunk.
+routed trunk; on the current RTL cfg insertion holds (356.2 ps in r39) and core skew fails again
+(150.3 ps), set by the registers on a bank's gated clock.
 
 Open: core insertion through the mux (400.5 ps at SS in run r37 against 350; `signoff/pending`,
 after four attempts, with the latency budget in the specification, section Clock structure); for
