@@ -115,7 +115,8 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/lsr/base
 flow-eco: flow-route
 	@if [ ! -f $(FLOW_RESULTS)/5_route.eco -o $(FLOW_RESULTS)/5_route.eco -ot $(FLOW_RESULTS)/5_3_fillcell.odb \
 	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/eco.tcl -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/eco_rounds.sh \
-	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/spef_drop_nets.py ]; then \
+	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/spef_drop_nets.py \
+	     -o $(FLOW_RESULTS)/5_route.eco -ot $(LSR_ROOT)/flow/shift_budgets.tcl ]; then \
 	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
 	  ECO_TOOL="openroad -exit -no_init -threads 14" $(LSR_ROOT)/flow/eco_rounds.sh $(FLOW_RESULTS)/5_route_pre_eco.odb \
 	    $(FLOW_RESULTS)/5_route.odb $(ECO_REPORTS) $(ECO_LOGS) "$(ECO_ROUNDS)" && \

@@ -79,7 +79,10 @@ read_sdc $::env(ECO_ROOT)/constraints/$::env(ECO_MODE).sdc
 # held at 0 it reads sign-off's -31.58 ps on sign-off's worst path). In shift, scan_en is therefore
 # held at 0: test_mode still puts every register on scan_clk, and the scan inputs' hold arcs are timed
 # as well as the functional ones, as sign-off times them.
-if {$::env(ECO_MODE) eq "shift"} { set_case_analysis 0 [get_ports scan_en] }
+if {$::env(ECO_MODE) eq "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+  source $::env(ECO_ROOT)/flow/shift_budgets.tcl
+}
 set_propagated_clock [all_clocks]
 
 proc eco_slack {label} {

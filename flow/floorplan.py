@@ -6,10 +6,14 @@ from pathlib import Path
 
 import odb
 
-# cells and macros over the core at the start
-UTILIZATION = 0.52
+# The outline was fixed at RTL freeze: a die of 504.52 x 203.04 um (102,438 um2, the limit), 2.5:1, whose
+# core of 9,303 sites by 744 rows was sized from the synthesized cells at 52% utilization. Later RTL is
+# placed in the same core, and the flow stops where its cells and macros would fill more than
+# UTILIZATION_LIMIT of it.
+CORE_SITES = 9303
+CORE_ROWS = 744
+UTILIZATION_LIMIT = 0.56
 
-ASPECT = 2.5
 CORE_MARGIN = 1.08
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
@@ -28,10 +32,6 @@ TABLE_GAP = 4.0
 M4_PITCH = 0.048
 
 BANK = re.compile(r"^(?P<column>.+)\.bank_slice\\?\[(?P<bank>\d)\\?\]\.")
-
-
-def snap(value, grid):
-    return round(value / grid) * grid
 
 
 def parse_arguments():
@@ -97,9 +97,11 @@ def main():
         sys.exit(f"floorplan: expected 2 coefficient macros, found {len(tables)}")
 
     # outline
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    core_width = CORE_SITES * SITE_WIDTH
+    core_height = CORE_ROWS * ROW_HEIGHT
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    if utilization > UTILIZATION_LIMIT:
+        sys.exit(f"floorplan: cells and macros fill {utilization:.1%} of the fixed core, more than {UTILIZATION_LIMIT:.0%}")
     # The die is given to 10 nm, rounded down: the outline limit is the die of 504.52 x 203.04 um
     # (102,438 um2), where core and margins alone would give 504.522 um (102,438.15 um2). The east
     # margin is then 1.078 um.
@@ -155,7 +157,7 @@ def main():
         lines.append(f"odb::dbBlockage_create $block {box}")
     write_if_changed(out / "macros.tcl", "\n".join(lines) + "\n")
 
-    print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {UTILIZATION:.0%}")
+    print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization:.1%}")
     print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um,"
           f" east region {EAST_X:.1f} to {die_width:.2f} um")
 

@@ -61,6 +61,7 @@ if {$mode eq "shift"} { set_case_analysis 0 [get_ports scan_en] }
 estimate_parasitics -placement
 # the routed trunk's own parasitics, as the tree step's trim read them
 read_spef [file join [file dirname $::env(HOLD_ODB)] 4_trunk.spef]
+if {$mode eq "shift"} { source $::env(HOLD_ROOT)/flow/shift_budgets.tcl }
 puts "hold_repair: $mode at $::env(HOLD_CORNER) before: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 puts "hold_repair: $mode at $::env(HOLD_CORNER) after: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -30,11 +30,11 @@ STAGES = [
     ("cts", ["flow/cts.mk", "flow/cts_setup.tcl", "flow/clock_structure.tcl", "flow/clock_trim.tcl",
              "flow/trunk_route.tcl", "flow/cts_repair.tcl",
              "flow/scan_reorder.tcl", "flow/hold_repair.tcl", "flow/enable_split.tcl",
-             "flow/macro_pin_drivers.tcl", "constraints/func120.sdc",
+             "flow/macro_pin_drivers.tcl", "flow/shift_budgets.tcl", "constraints/func120.sdc",
              "constraints/shift.sdc"]),
     ("grt", ["flow/grt_layers.tcl", "flow/route.mk"]),
     ("route", []),
-    ("eco", ["flow/eco.tcl", "flow/eco_rounds.sh", "flow/spef_drop_nets.py"]),
+    ("eco", ["flow/eco.tcl", "flow/eco_rounds.sh", "flow/spef_drop_nets.py", "flow/shift_budgets.tcl"]),
     ("final", []),
 ]
 

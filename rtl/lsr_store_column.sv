@@ -202,8 +202,11 @@ module lsr_store_column #(
       logic       from_packer;
       logic       from_slot;
 
-      always_ff @(posedge sram_clk) begin
-        read_address_held <= sram_address[bank];
+      // on the column clock, so that the tree balances it with the other registers
+      always_ff @(posedge clk) begin
+        if (sram_enable[bank]) begin
+          read_address_held <= sram_address[bank];
+        end
       end
 
       assign from_packer = wr_valid

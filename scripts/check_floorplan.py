@@ -22,6 +22,9 @@ except ImportError:
         sys.exit(2)
     sys.exit(run.returncode)
 
+# the outline fixed at RTL freeze, in um
+DIE_WIDTH = 504.52
+DIE_HEIGHT = 203.04
 PLANNED_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 TOP_ROUTING_LAYER = "M7"
@@ -46,7 +49,7 @@ PIN_SIDES = [
     ("s_axi_*", "south"),
     ("cfg_*", "south"),
 ]
-GROUPS = ["utilization", "keepouts", "pins", "macros", "chains", "layers"]
+GROUPS = ["outline", "utilization", "keepouts", "pins", "macros", "chains", "layers"]
 # a floorplan case holds macros and pins only
 DEF_GROUPS = ["keepouts", "pins", "macros"]
 
@@ -177,6 +180,16 @@ def check_utilization(block):
     if abs(utilization - PLANNED_UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization at the start is {utilization:.1f}%, planned "
              f"{PLANNED_UTILIZATION:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points")
+
+
+def check_outline(block):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width = (die.xMax() - die.xMin()) / dbu
+    height = (die.yMax() - die.yMin()) / dbu
+    print(f"die: {width:.3f} x {height:.3f} um ({width * height:.0f} um2)")
+    if round(width, 3) != DIE_WIDTH or round(height, 3) != DIE_HEIGHT:
+        fail(f"die is {width:.3f} x {height:.3f} um, the fixed outline is {DIE_WIDTH:.2f} x {DIE_HEIGHT:.2f} um")
 
 
 def check_keepouts(block, settings, platform_settings):
@@ -601,6 +614,8 @@ def main():
         platform_settings = read_settings(need_file(os.path.join(options.platform, "config.mk"),
                                                     "platform settings"))
 
+    if "outline" in groups:
+        check_outline(block)
     if "utilization" in groups:
         floorplan = options.floorplan or os.path.join(results, "2_1_floorplan.odb")
         check_utilization(load_block(need_file(floorplan, "floorplan database"), options.platform))
