@@ -363,7 +363,7 @@ Responses
    * - ``TABLE`` write out of update order (`Coefficient table`_)
      - SLVERR, nothing changes
    * - ``TABLE`` access or ``SCAN_JUMP`` write whose handshake comes while the core domain
-       is in reset, up to and including the second core clock edge after ``rst_core_n``
+       is in reset, up to and including the first core clock edge after ``rst_core_n``
        rises
      - SLVERR, nothing changes. One whose handshake comes later is served.
    * - ``SCAN_JUMP`` read, also while the core domain is in reset
