@@ -35,14 +35,6 @@ of the RTL that the old bench passed. The survivors stay counted:
   overwritten, and the interface document leaves that cycle open; a probe counted 9,256 pairs
   lost against 9,258 in the errors run, with equal flags and pixels.
 
-``test=poweron`` fails when every variable starts at 1: in sign-off's gate simulation of run r39
-on the synthesized netlist (starting values of seed 1 and all ones) and on the final netlist (all
-ones), and on the RTL with ``+verilator+rand+reset+1``: no line start is seen within 64 cycles of
-the reset's end, the first comes one line later, and ``SCAN_ROW`` reads 2,593 in it. The RTL passes
-with random starting values of seed 1 and in sign-off's bench check. Whether the block's outputs or
-the monitor (which detects a line start as a rise of ``pix_hsync`` from its own last sample, itself
-a starting value) is at fault has not been found.
-
 The four-state simulation of run r39's final netlist answers only the first three of its six host
 accesses after reset: the ``TABLE`` access and the three after it get no response, where the
 synthesized netlist of the same RTL answers all six. The cause has not been looked for.
@@ -216,10 +208,14 @@ after its route slew was over the limit at 28 pins (25 in sign-off, worst ``clon
 database that the first one routed; on r39's database it read slew over at no pin after its own
 route (run r40, by the ECO's timer).
 
-Output hold in shift: the ECO's shift sessions hold ``scan_en`` at 0, and its extraction sets no via
-resistance; at the ``s_axi_rdata`` ports sign-off read hold -16.0 ps at FF on run r39's database
-(11 ports) where the ECO's timer read at least 9.6 ps, so no hold round mended them. Which of the
-two causes the difference was not separated.
+Output hold in shift: the shift SDC measures its port budgets with ``scan_en`` at 1, where the
+flow's timer passes no edge through a clock gate, so in the ECO and hold sessions the mean arrival
+was taken over the ungated registers alone. On run r39's final database at FF that put the budget
+reference at 193.4 ps (``store[1].store_column.hit[12]``) where sign-off's is 219.8 ps (a gated
+register of the packer), and the ECO read the ``s_axi_rdata`` ports' hold 26 ps better than
+sign-off, which read -16.0 ps at 11 ports. Since commit ad5315c the shift sessions measure the
+budgets again once ``scan_en`` is held at 0 (``flow/shift_budgets.tcl``); a probe on r39's final
+database then reads sign-off's -15.97 ps at ``s_axi_rdata[9]``.
 
 The kit's HB delay cells are allowed only around hold repair. Allowed for a whole repair session,
 ``repair_design`` took HB1xp67 as its buffer on long wires (runs r19 and r20; in r20 slew came

@@ -671,9 +671,11 @@ them are estimates.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the synthesized area at 52% utilization and 2.5:1,
-long side west to east. ``flow/floorplan.py`` derives it from the synthesized database at
-every run and writes the macro placement and keep-outs with it.
+The outline was fixed at RTL freeze from the synthesized area at 52% utilization and 2.5:1,
+long side west to east. ``flow/floorplan.py`` keeps that core of 9,303 sites by 744 rows
+whatever the synthesized area, writes the macro placement and keep-outs, and stops if cells and
+macros would fill more than 56% of the core. The floorplan check (``make floorplan-check``)
+holds the placed die to 504.52 x 203.04 um.
 
 .. list-table::
    :header-rows: 1

@@ -231,7 +231,9 @@ module lsr_panel_monitor (
       mon_synced = 0;
       line_cut = 1;
       ticks_since_release = 0;
-      previous_hsync = pix_hsync;
+      // taken as low, since in a power-on reset pix_hsync can keep its power-up value and the stopped
+      // core clock gives no later tick before the release
+      previous_hsync = 0;
       return;
     end
     if ($isunknown({pix_data, pix_de, pix_hsync, pix_vsync}))
