@@ -35,10 +35,6 @@ of the RTL that the old bench passed. The survivors stay counted:
   overwritten, and the interface document leaves that cycle open; a probe counted 9,256 pairs
   lost against 9,258 in the errors run, with equal flags and pixels.
 
-The four-state simulation of run r39's final netlist answers only the first three of its six host
-accesses after reset: the ``TABLE`` access and the three after it get no response, where the
-synthesized netlist of the same RTL answers all six. The cause has not been looked for.
-
 The line-start-to-first-pixel latency (13 core cycles in both modes) is measured from the cycle
 before ``pix_hsync`` rises, as the interface document defines the line start. A design that
 delayed every panel output equally would show the same figure.

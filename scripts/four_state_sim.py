@@ -11,6 +11,9 @@ FLAVORS = ("R", "L", "SL")
 CLOCK_PERIODS_NS = {"clk_a": 0.986, "clk_b": 1.314, "clk_link": 2.222}
 RESETS = ("rst_core_n", "rst_link_n", "rst_cfg_n")
 RESET_CYCLES = 16
+FLOP_DELAY_NS = 0.1
+DIVIDER_FLOP = "clock_divider.toggle_flop"
+DIVIDER_DELAY_NS = 0.05
 CONTROL_OUTPUTS = ("pix_hsync", "pix_vsync", "pix_de", "cfg_irq", "s_axi_awready", "s_axi_wready",
                    "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid", "cfg_clk_out", "scan_out")
 # host accesses after reset: reads of UPDATE_STATE and SCAN_ROW, a TABLE write (write 1 of band 0) and a read
@@ -71,6 +74,8 @@ def read_netlist(path, top):
     missing = [name for name in needed if name not in ports]
     if missing:
         stop(f"{top} in {path} has no ports {', '.join(missing)}")
+    if not re.search(rf"^\s*\w+\s+\\{re.escape(DIVIDER_FLOP)}\s", body, re.M):
+        stop(f"{top} in {path} has no flop {DIVIDER_FLOP}")
     keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
     cells = {name for name in CELL_PATTERN.findall(body) if name not in keywords}
     return ports, cells
@@ -93,7 +98,8 @@ def write_cell_models(platform, path):
                     text = stream.read()
                 # Clock paths hold no delay in this simulation, so a flop's output gets 100 ps to keep
                 # a flop behind a clock gate from taking the new value in the same edge.
-                text = re.sub(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(0.1) (\2, \3);",
+                text = re.sub(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);",
+                              rf"\1parameter real output_delay = {FLOP_DELAY_NS};\n\1buf #(output_delay) (\2, \3);",
                               text, flags=re.M)
                 output.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavor}"))
                 output.write("\n")
@@ -128,6 +134,11 @@ def write_testbench(path, top, ports, options, result_file):
     lines.append(f"  {top} dut (")
     lines.append(",\n".join(f"    {connection}" for connection in connections))
     lines.append("  );")
+    # The divider's flop launches clk_cfg on the core clock edge. With the common flop delay clk_cfg
+    # would rise in the same time step as every core flop output changes, and each cfg flop would
+    # take the old or the new value in event order. The layout meets core-to-cfg hold, so clk_cfg
+    # gets the shorter delay and rises first.
+    lines.append(f"  defparam dut.\\{DIVIDER_FLOP} .output_delay = {DIVIDER_DELAY_NS};")
 
     # samples of the control outputs on every falling clk_a edge after reset
     lines += ["  reg checking = 1'b0;", "  integer stream;"]
@@ -151,45 +162,45 @@ def write_testbench(path, top, ports, options, result_file):
     # the accesses, each answered within AXI_WAIT_CYCLES clk_cfg cycles or counted as unanswered
     lines += ["  integer axi_answered = 0, axi_wait;", "  real axi_start;", "  reg [31:0] axi_data;",
               "  integer axi_unknown_data = 0;", "  real axi_release;", "  task axi_accesses;", "  begin"]
+    # The host samples the block's outputs at the rising edge of cfg_clk_out, before that edge's
+    # flop outputs change, and drives 100 ps later.
+    def handshake(condition):
+        return [
+            "    axi_wait = 0;",
+            "    @(posedge cfg_clk_out);",
+            f"    while (!({condition}) && axi_wait < {AXI_WAIT_CYCLES}) begin",
+            "      @(posedge cfg_clk_out); axi_wait = axi_wait + 1;",
+            "    end",
+        ]
+
     write_start = len(lines)
     lines += [
         "    @(negedge cfg_clk_out);",
         "    s_axi_awaddr = 16'h1000; s_axi_wdata = 32'h0000_0000; s_axi_wstrb = 4'hF;",
         "    s_axi_awvalid = 1'b1; s_axi_wvalid = 1'b1; s_axi_bready = 1'b1;",
-        "    axi_wait = 0;",
-        f"    while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) && axi_wait < {AXI_WAIT_CYCLES}) begin",
-        "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
-        "    end",
-        "    @(posedge cfg_clk_out); #0.1;",
-        "    s_axi_awvalid = 1'b0; s_axi_wvalid = 1'b0;",
-        "    axi_wait = 0;",
-        f"    while (s_axi_bvalid !== 1'b1 && axi_wait < {AXI_WAIT_CYCLES}) begin",
-        "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
-        "    end",
+    ]
+    lines += handshake("s_axi_awready === 1'b1 && s_axi_wready === 1'b1")
+    lines += ["    #0.1;", "    s_axi_awvalid = 1'b0; s_axi_wvalid = 1'b0;"]
+    lines += handshake("s_axi_bvalid === 1'b1")
+    lines += [
         "    if (s_axi_bvalid === 1'b1) axi_answered = axi_answered + 1;",
-        "    @(posedge cfg_clk_out); #0.1;",
+        "    #0.1;",
         "    s_axi_bready = 1'b0;",
     ]
     def read(name, address, label):
         return [
             f"    s_axi_araddr = 16'h{address:04X}; s_axi_arvalid = 1'b1; s_axi_rready = 1'b1;",
-            "    axi_wait = 0;",
-            f"    while (s_axi_arready !== 1'b1 && axi_wait < {AXI_WAIT_CYCLES}) begin",
-            "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
-            "    end",
-            "    @(posedge cfg_clk_out); #0.1;",
+            *handshake("s_axi_arready === 1'b1"),
+            "    #0.1;",
             "    s_axi_arvalid = 1'b0;",
-            "    axi_wait = 0;",
-            f"    while (s_axi_rvalid !== 1'b1 && axi_wait < {AXI_WAIT_CYCLES}) begin",
-            "      @(posedge cfg_clk_out); #0.1; axi_wait = axi_wait + 1;",
-            "    end",
+            *handshake("s_axi_rvalid === 1'b1"),
             "    if (s_axi_rvalid === 1'b1) begin",
             "      axi_answered = axi_answered + 1;",
             "      axi_data = s_axi_rdata;",
             f'      if ((^axi_data) === 1\'bx && "{name}" != "TABLE") axi_unknown_data = axi_unknown_data + 1;',
             f'      $fdisplay(stream, "read {label} %h", axi_data);',
             "    end",
-            "    @(posedge cfg_clk_out); #0.1;",
+            "    #0.1;",
             "    s_axi_rready = 1'b0;",
         ]
 
