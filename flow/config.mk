@@ -56,6 +56,11 @@ export PLACE_PINS_ARGS      = -exclude top:* -exclude left:* -exclude right:*
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# The placer's timing-driven repairs stay virtual, and the resize step after it repairs the netlist.
+# Kept, its last repair took 21% of the movable area out at overflow 0.19 and the placement diverged
+# (outline of the freeze with the mended RTL: HPWL from 1.65e6 to 2.2e7 um, overflow stuck at 0.46
+# past iteration 5,300; run r39 met the same after a 16% cut and fell back to its snapshot).
+export GPL_KEEP_OVERFLOW = 0
 # Routability-driven: with the columns' OR trees apart, global routing still overflowed beside column 1's
 # chain register (placed database of run r05, 402 gcells after ten extra iterations).
 export GPL_ROUTABILITY_DRIVEN = 1
