@@ -56,11 +56,14 @@ export PLACE_PINS_ARGS      = -exclude top:* -exclude left:* -exclude right:*
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-# The placer's timing-driven repairs stay virtual, and the resize step after it repairs the netlist.
-# Kept, its last repair took 21% of the movable area out at overflow 0.19 and the placement diverged
-# (outline of the freeze with the mended RTL: HPWL from 1.65e6 to 2.2e7 um, overflow stuck at 0.46
-# past iteration 5,300; run r39 met the same after a 16% cut and fell back to its snapshot).
-export GPL_KEEP_OVERFLOW = 0
+# Only the placer's last timing-driven repair (overflow 0.19) is kept; the first (0.63) stays virtual.
+# With both kept, the last one removed the first one's buffers, cutting 21% of the movable area, and the
+# placement diverged (outline of the freeze with the mended RTL: HPWL from 1.65e6 to 2.2e7 um, overflow
+# stuck at 0.46; run r39 met the same after a 16% cut and fell back to its snapshot). With the last one
+# alone the cut is 2% and placement converges (1.36e6 um, setup -119.7 ps at SS on placement
+# parasitics). With neither kept, the resize step alone buffered the link FIFO's read selects into
+# chains of up to 50 buffers (-1,530 ps); with the first alone, -633.8 ps.
+export GPL_KEEP_OVERFLOW = 0.3
 # Routability-driven: with the columns' OR trees apart, global routing still overflowed beside column 1's
 # chain register (placed database of run r05, 402 gcells after ten extra iterations).
 export GPL_ROUTABILITY_DRIVEN = 1
