@@ -72,10 +72,8 @@ Its own weaknesses:
 - Clock gates are cloned by the structure (1,211 copies). Each copy takes its gate's enable and
   test enable, and the enable nets are buffered by the slew repair after the tree step.
 
-The tree step builds each bank's gated clock net for the macro's clock pin alone. The
-newest-word choice's ``read_address_held`` registers (store 3, banks 2 and 3) take that clock, and
-in run r39 8 of their clock pins read 250.9 ps of slew at TT against sign-off's 60 ps clock slew
-limit.
+The tree step builds each bank's gated clock net for the macro's clock pin alone and gives a
+register on that net no branch, so the RTL clocks no register from a bank's clock gate.
 
 Hold
 ----

@@ -39,6 +39,10 @@ proc trunk_route {block nets report} {
   set_routing_layers -signal M6-M7 -clock M6-M7
   global_route -verbose
   set_routing_layers -signal M2-M7 -clock M2-M7
+  # The tree step's route of the trunk leaves access points in the database, and the repairs after it
+  # resize and add cells; with them kept, the global routing step's detailed route of the trunk
+  # stopped on signal 11 in dbITerm::setAccessPoint as it wrote its own (placement of commit d348d56).
+  foreach ap [$block getAccessPoints] { odb::dbAccessPoint_destroy $ap }
   detailed_route -output_drc $report -verbose 1
   foreach net $hidden { $net clearSpecial }
   foreach net $nets {
