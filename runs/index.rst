@@ -418,3 +418,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - 0 router violations after the second touch-up route
      - -
      - ``r40-second-touch-up-pass.rst``
+   * - r41
+     - ad5315c to aff6eb0, stage by stage in scratch folders (not a clean checkout)
+     - placement trials, tree step, global routing, detailed routing
+     - -170.6 (global route)
+     - -6.829
+     - +25.6 at SS in func120 (global route)
+     - 2 track units
+     - see record
+     - -
+     - ``r41-fixed-outline-placement.rst``

@@ -32,14 +32,15 @@ The RTL has changed since those layouts (commit 25468ba): the core ignores host 
 host domain is in reset, the lines before the first band read after a core reset are black, the
 phase-7 banks return a word that still waits in the packer or its slot, and the link input has one
 register. Run r39, one uninterrupted `make signoff` of commit 1304b1f from a clean checkout, is the
-first layout of this RTL through sign-off: SIGNOFF FAIL. Slew is over the limit at 25 pins at SS
-(nets that the ECO's touch-up changed), output hold in shift at FF misses by 16.0 ps at 11
-`s_axi_rdata` ports, clock slew is 250.9 ps at TT (limit 60) at 8 clock pins of registers on a
-bank's gated clock, the die is 102,897 um2 against at most 102,438, and the gate simulation
-of `test=poweron` fails when every flip-flop starts at 1, which the RTL does too; the four-state simulation of its final netlist gets no response to the
-`TABLE` access after reset (record r39). Run r40 gives r39's database the ECO's second touch-up
-pass of commit 41cc1d8, after which the ECO's timer reads slew over the limit at no pin; it was
-stopped before its sign-off (record r40).
+first layout of this RTL through sign-off: SIGNOFF FAIL on slew after the ECO's touch-up route,
+output hold in shift at the `s_axi_rdata` ports, clock slew and core skew set by registers on a
+bank's gated clock, the die area, and `test=poweron` from all-ones starting values (record r39).
+Each of those has a mend since (records r39 to r41): the second touch-up pass, the shift budgets
+measured again once `scan_en` is held at 0, the newest-word registers on the column clock, the
+outline held at the freeze, and the bench's monitor; the four-state simulation's race between
+`clk_cfg` and the core flops is mended too. Run r41 lays out the mended RTL in the freeze's outline
+from a scratch checkout, stage by stage (record r41); no `make signoff` from a clean checkout of
+the present commit has been run, so the present flow and RTL are not through sign-off.
 
 ## Targets and results
 
@@ -47,30 +48,30 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells (synthesis) | about 48,000 planned, 144,000 at most | 51,262 (46,446 without buffers and ties); current RTL 53,319 | r27, r39 (1304b1f) |
+| Cells (synthesis) | about 48,000 planned, 144,000 at most | 51,262 (46,446 without buffers and ties); current RTL 53,325 | r27, r41 |
 | Crossbar width (`FETCH_WORDS`) | 2 to 4 | 4 (2 cannot serve every footprint) | r01 |
-| Outline | 52% utilization at 2.5:1, at most 102,438 um2 | core 502.362 x 200.88 um, die 504.52 x 203.04 um (102,437.7 um2): passes; current RTL: die 505.44 x 203.58 um (102,897 um2), fails, since `flow/floorplan.py` sizes the core from the synthesized cells' area at 52% | r27, r39 (1304b1f) |
+| Outline | 52% utilization at 2.5:1, at most 102,438 um2 | core 502.362 x 200.88 um, die 504.52 x 203.04 um (102,437.7 um2): passes; current RTL in the same outline, 53.0% at the start (r39, before `flow/floorplan.py` held the outline: 505.44 x 203.58 um, fails) | r27, r41, r39 (1304b1f) |
 | Throughput | 786 Mpixel/s | 786.6 Mpixel/s | r27 |
 | Line start to first pixel at the east pins | 13 core cycles at most, equal in both modes | 13 in func120 and in func90, every line measured | bench, commit 5dc520b |
 | Narrowest mux phase in a mode switch, layout's delays | half a `clk_a` period less the source paths' rise-fall difference | passes: 489.8 ps against 485.9 ps at SS, 492.5 against 490.6 ps at FF, 72 switches; current RTL: 489.8 against 488.0 ps at SS, 492.5 against 490.9 ps at FF | r34, r39 (1304b1f) |
 | Lines after a mode switch without a race flag | the first 12 | met on RTL, the synthesized and the final netlist (`test=switch`) | r27 |
-| Bench runs on RTL | all pass | all twelve pass (three new: `poweron`, `restart`, `deadline`) | bench, commit 7eefb97 |
+| Bench runs on RTL | all pass | all twelve pass, from all-ones, all-zeros and random starting values as well (48 runs) | bench, commit fcafd93 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 19 of 20 (survivors in `doc/known_weaknesses.rst`) | commit 7eefb97 |
 | Line and branch coverage | 90% | passes (99.7% lines, 98.4% branches) | commit 7eefb97 |
 | Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps); current RTL: +0.2 ps in func120 at SS, func90 +291.5 ps | r34, r32, r27, r39 (1304b1f) |
 | Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r34 |
 | Hold, routed, shift | 0 | met at SS, TT and FF (+10.0 ps at FF; r32: +7.4 ps, r29: -0.018 ps, r23: -12.1 ps); current RTL: fails at FF, output hold -16.0 ps at 11 `s_axi_rdata` ports | r34, r32, r29, r23, r39 (1304b1f) |
-| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock, fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f) |
+| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock (r39), 374.8 ps on r41's tree database (placement estimates and the trunk's SPEF), fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f), r41 |
 | Insertion to the cfg registers, SS | 420 ps | 392.1 ps, passes (r34: 457.1 ps; r18: 417.7 ps); current RTL from a clean checkout: 356.2 ps, passes | r37 (e47f63c), r34 (84a08e6), r18 (5dc520b), r39 (1304b1f) |
-| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f) |
+| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock (r39); 51.9 ps at SS and 38.9 ps at FF on r41's tree database | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r41 |
 | Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r34 |
 | Slew / capacitance | 0.32 ns / Liberty's | within the limits at every pin, mode and corner (r27: slew over at 20 / 1 / 0 pins at SS / TT / FF; r23: 92 / 46 / 49); current RTL: slew over at 25 / 22 / 22 pins (r39), at no pin by the ECO's timer after the second touch-up pass (r40, no sign-off) | r34, r27, r23, r39 (1304b1f), r40 (41cc1d8) |
 | SLVT share of cells | 25% at most | 9.45%; current RTL 12.74% | r34, r39 (1304b1f) |
-| Global routing | no overflow | 14 track units over after the extra iterations, each gcell one over, most between channel 3's banks and the east region (r34: 25; current RTL: 19) | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f) |
+| Global routing | no overflow | 14 track units over after the extra iterations, each gcell one over, most between channel 3's banks and the east region (r34: 25; current RTL: 19 in r39, 2 in r41) | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r41 |
 | Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r34 |
 | Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
 | Power | | 96.45 mW, passes its limit (estimate) | r34 |
-| Four-state simulation after reset | no unknown control output | every control output known after reset (r34); with host accesses after reset, every access answered and every register read known on the synthesized netlist of commit 25468ba (fails on commit de8b236's); final netlist of the current RTL: outputs known, 3 of 6 host accesses answered (`TABLE` access unanswered), fails | r34, synthesis of 25468ba, r39 (1304b1f) |
+| Four-state simulation after reset | no unknown control output | every control output known after reset (r34); with host accesses after reset, every access answered and every register read known on the synthesized netlist of commit 25468ba (fails on commit de8b236's); final netlist of the current RTL (r39), with the simulation's `clk_cfg` ahead of the core flops' outputs: every output known, 6 of 6 host accesses answered | r34, synthesis of 25468ba, r39 (1304b1f) |
 | Scan shift | all 16 chains | 16 chains shift as described (777 cycles; current RTL 779) | r34, r39 (1304b1f) |
 | Hand-off views | GDS, LEF, Liberty of the modes at SS and FF with early copies, netlist, SPEF, SDC, pin order | written by `make views`; timed against the block (`make views-compare`) on r34's database with the present scripts: input hold limits up to 28.0 ps optimistic, earliest output arrivals at most 10.0 ps late (before the early copies: `s_axi_rvalid` 124.6 ps late); on r37's views 37.4 and 9.6 ps; so flat timing or 40 ps of margin across the boundary | r34 (84a08e6, views written again), r37 (e47f63c) |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) from a clean checkout; r37: SIGNOFF FAIL, 25 passed, grid and IR drop failing on the 18 trunk buffers off the supply nets; current RTL: SIGNOFF FAIL, electrical (slew), slack (output hold in shift at FF), clocks (clock slew at 8 pins on a bank's gated clock), goals (die area) and gatesim (`test=poweron` from all-ones starting values) failing, grid and IR drop passing | r34 (84a08e6), r37 (e47f63c), r39 (1304b1f) |
@@ -89,12 +90,9 @@ routed trunk; on the current RTL cfg insertion holds (356.2 ps in r39) and core 
 
 Open: core insertion through the mux (400.5 ps at SS in run r37 against 350; `signoff/pending`,
 after four attempts, with the latency budget in the specification, section Clock structure); for
-the current RTL (run r39): slew after the ECO's touch-up route (the second touch-up pass of commit
-41cc1d8 has not been through sign-off), output hold in shift at the `s_axi_rdata` ports, the
-clock slew of the registers on a bank's gated clock, the die area, and
-`test=poweron` from all-ones starting values, the `TABLE` access in the four-state simulation of
-the final netlist; then one `make signoff` from a clean checkout that
-passes; release 1.1.
+the current RTL, one `make signoff` from a clean checkout of the present commit, which is the first
+sign-off of the second touch-up pass, the shift budgets, the newest-word registers on the column
+clock, the fixed outline and the present placement settings; then release 1.1.
 
 ## Tools
 
