@@ -99,6 +99,23 @@ buffers and hold cells count as reaching a macro: a register whose logic reaches
 other gates keeps its shared driver, and a hold cell put there still stands in the register's
 other paths.
 
+Placement
+---------
+
+Global placement is sensitive to small changes of its input. The placer repairs the design twice
+while it spreads the cells (timing-driven, at overflow 0.63 and 0.19), and the flow keeps only the
+second repair (``GPL_KEEP_OVERFLOW``). With both kept, the second one removed the first one's
+buffers (a fifth of the movable area) and the placement diverged in the freeze's outline (run r41);
+with the outline 0.9 um wider and 0.5 um higher it had diverged as well and fallen back to a
+snapshot (run r39). In every setting tried in r41 the worst setup paths at placement run from the
+link FIFO's read count through its read-select buffers into the packer (-119.7 ps at SS with the
+present setting, against +6.7 ps in r39). The FIFO's read selects fan out to every entry, so their
+buffering depends on where the placer puts the entries.
+
+The tree step routes the trunk, and global routing routes it again after the repairs between them.
+The access points of the first route are removed before the second: kept, the detailed router
+stopped on signal 11 as it wrote its own (run r41).
+
 Routing
 -------
 
@@ -111,7 +128,7 @@ access was not tried alone.
 
 Global routing still ends over capacity, against the target of none: 25 track units after its
 ten extra iterations in run r34 (M6 13, M2 6, M4 6), 23 in run r36, 14 in run r37 (M6 4), 21
-in run r38 and 19 in run r39 (M6 9), each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
+in run r38, 19 in run r39 (M6 9) and 2 in run r41, each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
 column and the east region (x 384 to 412 um; 20 of 25 in r34, 11 of 14 in r37), horizontal,
 where the bank read data of stores 2 and 3 crosses to the east region's logic; a few lie beside
 the bank columns at y 117.4 um. No trunk net passes through them in r36 or r37. The banks' pins

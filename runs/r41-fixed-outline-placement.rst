@@ -118,3 +118,67 @@ On the global-route database (``scripts/stage_timing.tcl``, func120 at SS, the t
 parasitics) setup reads -170.6 ps (TNS -6,829.2 ps), worst at ``packer.pair[35]`` from the link
 FIFO's read count; the same script on r39's global-route database reads -144.9 ps (TNS -6,037.9 ps).
 Hold reads +25.6 ps (r39: -8.7 ps).
+
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing took 58 min 22 s (sharing the machine with CI for its first 20 minutes) and ended
+with 0 violations (33,490 after the first iteration, 4,392 after the second; r39: 39,778 and
+5,276). The layout picture of that routed database is ``r41-routed.png``. The ECO's extraction of it
+reads::
+
+    eco: func120 slow extracted from .../5_route_pre_eco.odb: setup -222.7 ps (TNS -15136.4 ps), hold 16.4 ps (TNS 0.0 ps), slew over at 300 pins, capacitance over at 0 pins
+
+against r39's -125.1 ps (TNS -7,047.4 ps), hold -15.0 ps and 145 pins over the slew limit. Its first
+rounds::
+
+    eco: func120 slow after repair_design: setup -165.0 ps (TNS -9221.6 ps), hold 16.4 ps (TNS 0.0 ps), slew over at 87 pins, capacitance over at 0 pins
+    eco: slew split: 46 buffers
+    eco: func120 slow after setup (parasitics of the nets it changed are estimates): setup -45.3 ps (TNS -332.6 ps), hold 16.4 ps (TNS 0.0 ps), slew over at 44 pins, capacitance over at 0 pins
+    eco: func120 fast after hold (parasitics of the nets it changed are estimates): setup 346.0 ps (TNS 0.0 ps), hold 10.0 ps (TNS 0.0 ps), slew over at 0 pins, capacitance over at 0 pins
+
+The shift sessions now measure their port budgets after holding ``scan_en`` at 0; at FF the first
+one read hold -57.8 ps (TNS -835.5 ps) before its repair and 10.0 ps after it::
+
+    eco: shift fast before: setup 714.0 ps (TNS 0.0 ps), hold -57.8 ps (TNS -835.5 ps), slew over at 0 pins, capacitance over at 0 pins
+    eco: shift fast after hold (parasitics of the nets it changed are estimates): setup 714.0 ps (TNS 0.0 ps), hold 10.0 ps (TNS 0.0 ps), slew over at 0 pins, capacitance over at 0 pins
+
+Clock figures of the routed database
+------------------------------------
+
+``scripts/check_clocks.py`` on the routed database before the ECO (``5_route_pre_eco.odb``) with the
+ECO's extraction of it (OpenRCX with the platform's rules, no resistance on the via layers), in both
+functional modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Core skew, late / early (ps)
+     - 73.7 / 61.2
+     - 62.4 / 52.0
+     - 80
+   * - Core insertion through the mux (ps), func120 / func90
+     - 414.6 / 416.3
+     - 286.3 / 287.7
+     - 350
+   * - Insertion to the cfg registers (ps), func120
+     - 387.0
+     - 268.3
+     - 420
+
+The latest core sink is ``race_guard.port[1].word[160]`` (414.6 ps late, 356.3 ps early at SS), the
+earliest ``scan_timing.scan_row[0]`` (295.0 ps early). Core skew is within its limit at both corners
+with the newest-word registers on the column clock (r39: 150.3 ps at SS, set by those registers).
+Core insertion is 14.1 ps over the figure that stood before the change (400.5 ps in run r37, on the
+RTL before and r36's placement); why this placement's latest branch is later was not looked into.
+These are not sign-off's figures: the final database and its SPEF were not reached.
+
+Not reached
+-----------
+
+The ECO's reroute and touch-up passes, the finishing steps, sign-off and the own checks on the final
+database. The run was stopped with the session, at the ECO's repair rounds or its reroute.
