@@ -61,9 +61,9 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps); current RTL: +0.2 ps in func120 at SS, func90 +291.5 ps | r34, r32, r27, r39 (1304b1f) |
 | Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r34 |
 | Hold, routed, shift | 0 | met at SS, TT and FF (+10.0 ps at FF; r32: +7.4 ps, r29: -0.018 ps, r23: -12.1 ps); current RTL: fails at FF, output hold -16.0 ps at 11 `s_axi_rdata` ports | r34, r32, r29, r23, r39 (1304b1f) |
-| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock (r39), 374.8 ps on r41's tree database (placement estimates and the trunk's SPEF), fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f), r41 |
+| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock (r39), 414.6 ps on r41's routed database before its ECO (374.8 ps on its tree database), fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f), r41 |
 | Insertion to the cfg registers, SS | 420 ps | 392.1 ps, passes (r34: 457.1 ps; r18: 417.7 ps); current RTL from a clean checkout: 356.2 ps, passes | r37 (e47f63c), r34 (84a08e6), r18 (5dc520b), r39 (1304b1f) |
-| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock (r39); 51.9 ps at SS and 38.9 ps at FF on r41's tree database | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r41 |
+| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock (r39); 73.7 ps at SS and 62.4 ps at FF on r41's routed database before its ECO, passes | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r41 |
 | Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r34 |
 | Slew / capacitance | 0.32 ns / Liberty's | within the limits at every pin, mode and corner (r27: slew over at 20 / 1 / 0 pins at SS / TT / FF; r23: 92 / 46 / 49); current RTL: slew over at 25 / 22 / 22 pins (r39), at no pin by the ECO's timer after the second touch-up pass (r40, no sign-off) | r34, r27, r23, r39 (1304b1f), r40 (41cc1d8) |
 | SLVT share of cells | 25% at most | 9.45%; current RTL 12.74% | r34, r39 (1304b1f) |
