@@ -174,7 +174,12 @@ The latest core sink is ``race_guard.port[1].word[160]`` (414.6 ps late, 356.3 p
 earliest ``scan_timing.scan_row[0]`` (295.0 ps early). Core skew is within its limit at both corners
 with the newest-word registers on the column clock (r39: 150.3 ps at SS, set by those registers).
 Core insertion is 14.1 ps over the figure that stood before the change (400.5 ps in run r37, on the
-RTL before and r36's placement); why this placement's latest branch is later was not looked into.
+RTL before and r36's placement). ``scripts/clock_breakdown.tcl`` on the same database and SPEF
+(func120, SS) follows the latest sink through channel 3's tap (253.1 ps) and south half-tap
+(282.6 ps) into two branch buffers in series, ``clk_core_tap_channel3_branch36`` (313.2 ps, its
+input net spanning 134.0 um) and ``clk_core_tap_channel3_branch26`` (369.1 ps, 95.6 um), then the
+race guard's gate clone (410.1 ps): the second branch stage and its wire take 56 ps. Why the
+structure chained two branches there was not looked into.
 These are not sign-off's figures: the final database and its SPEF were not reached.
 
 Not reached
