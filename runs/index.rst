@@ -420,7 +420,7 @@ overflow is the global router's. A dash means the stage was not reached.
      - ``r40-second-touch-up-pass.rst``
    * - r41
      - ad5315c to aff6eb0, stage by stage in scratch folders (not a clean checkout)
-     - placement trials, tree step, global routing, detailed routing
+     - placement trials, tree step, global and detailed routing, the ECO's repair rounds
      - -170.6 (global route)
      - -6.829
      - +25.6 at SS in func120 (global route)

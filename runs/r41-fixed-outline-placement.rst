@@ -143,6 +143,11 @@ one read hold -57.8 ps (TNS -835.5 ps) before its repair and 10.0 ps after it::
     eco: shift fast before: setup 714.0 ps (TNS 0.0 ps), hold -57.8 ps (TNS -835.5 ps), slew over at 0 pins, capacitance over at 0 pins
     eco: shift fast after hold (parasitics of the nets it changed are estimates): setup 714.0 ps (TNS 0.0 ps), hold 10.0 ps (TNS 0.0 ps), slew over at 0 pins, capacitance over at 0 pins
 
+After the last repair round the ECO's timer read, with the changed nets timed without wires::
+
+    eco: func120 slow before: setup 3.0 ps (TNS 0.0 ps), hold 23.0 ps (TNS 0.0 ps), slew over at 0 pins, capacitance over at 0 pins
+    eco: shift fast after hold (parasitics of the nets it changed are estimates): setup 714.0 ps (TNS 0.0 ps), hold 10.0 ps (TNS 0.0 ps), slew over at 0 pins, capacitance over at 0 pins
+
 Clock figures of the routed database
 ------------------------------------
 
@@ -186,4 +191,4 @@ Not reached
 -----------
 
 The ECO's reroute and touch-up passes, the finishing steps, sign-off and the own checks on the final
-database. The run was stopped with the session, at the ECO's repair rounds or its reroute.
+database. The run was stopped with the session during the ECO's reroute.
