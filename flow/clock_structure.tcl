@@ -291,8 +291,11 @@ if {[llength $cfg_macros] || [llength $link_macros]} { error "clock_structure: a
 
 # Branch level below a tap: the gate-level inputs in clusters of at most 12 over 50 um, each behind a
 # branch buffer at its centre. Where a tap would drive more than top branches, the branches are
-# clustered again over twice the span, and so on. A core tap takes up to 24 branches, so that every core
-# register is one branch below its tap; the link tap, whose registers spread over 180 um, takes 8.
+# clustered again over twice the span, and so on. A core tap takes up to 48 branches, so that every core
+# register is one branch below its half-tap (the half-taps below take the tap's branches in groups of
+# at most 8); the link tap, whose registers spread over 180 um, takes 8. With 24 (before half-taps,
+# one per tap), channel 3's 234 gate-level inputs of the mended store columns (run r41) took a second
+# branch level of 5 buffers at 100 um spans, and its latest sink came 55 ps later behind it.
 set branches 0
 proc branch_level {tap inputs {top 24} {span ""}} {
   if {$span eq ""} { set span $::branch_span }
@@ -445,7 +448,7 @@ proc half_taps {tap} {
 }
 
 foreach tap $tap_nets inputs $tap_inputs macros $tap_macros {
-  branch_level $tap $inputs
+  branch_level $tap $inputs 48
   macro_branches $tap $macros
   half_taps $tap
   puts "clock_structure: [driver_name $tap] drives [llength $inputs] gate-level inputs through half-taps and branches, and [llength $macros] macro gates"
