@@ -334,7 +334,7 @@ one gate (or level buffer) down, so that sinks are balanced by construction rath
    * - Branches
      - ``BUFx16f`` at the centre of at most 12 gate-level inputs within 50 um (half perimeter).
        Macro gates have branches of their own, at most two gates within 40 um.
-     - Up to 24 branches a tap
+     - Up to 48 branches a core tap, so that every core sink is one branch below a half-tap
    * - Gate level
      - Every clock gate is an ``ICGx5``. A gate whose registers lie apart is cloned once per
        cluster of at most 24 registers within 35 um, each copy with the gate's enable and test
@@ -568,7 +568,7 @@ would become the pin buffers' runs to the mux, the same 100 um of wire behind a 
 instead of a ``BUFx24``, and the root buffer would go, which saves one cell (about 15 ps at SS)
 and costs the weaker driver's wire delay; the mux's select and OR2 would then sit on the spine
 between channel 2's banks, and ``scan_clk`` and both sources would cross the die to reach them.
-Without half-taps, a tap would drive up to 24 branches over a channel's height (about 200 um of
+Without half-taps, a tap would drive up to 48 branches over a channel's height (about 200 um of
 net), which run r31's 19-load half-tap showed takes 90 to 105 ps to its branches against about
 55 ps for half-tap and branch net together now. Neither was built.
 
