@@ -64,7 +64,10 @@ Its own weaknesses:
   (specification, section Clock structure, Latency).
 - The banks' lead is aimed against the latest register branch (15 ps at SS, 10 ps at FF), not
   against the registers that write each bank, so their hold at FF is closed by delay cells on
-  the write data (3,023 after the tree in run r37).
+  the write data (3,023 after the tree in run r37). The lead is set on the tree database: on run
+  r42's routed database the clock pins of column 0's banks 1 and 3 came latest of all core sinks
+  (409.0 and 407.7 ps at SS, against 400.9 ps for the latest register), behind channel 0's tap
+  trim buffer and a south half-tap whose net spans 161.7 um.
 - Half-tap groups have no span bound: ``channel0_south`` spans 170 um with the die-edge macro
   branch, and such nets, routed on M2 to M4, come slower than their M5 estimate.
 - The trunk's cells are fixed and its nets and buffers excluded from every repair, so a slew or
@@ -128,7 +131,7 @@ access was not tried alone.
 
 Global routing still ends over capacity, against the target of none: 25 track units after its
 ten extra iterations in run r34 (M6 13, M2 6, M4 6), 23 in run r36, 14 in run r37 (M6 4), 21
-in run r38, 19 in run r39 (M6 9) and 2 in run r41, each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
+in run r38, 19 in run r39 (M6 9), 2 in run r41 and 3 in run r42, each gcell one track over. In all three runs most of them lie in the strip between channel 3's bank
 column and the east region (x 384 to 412 um; 20 of 25 in r34, 11 of 14 in r37), horizontal,
 where the bank read data of stores 2 and 3 crosses to the east region's logic; a few lie beside
 the bank columns at y 117.4 um. No trunk net passes through them in r36 or r37. The banks' pins
@@ -152,6 +155,19 @@ its old wire (run r21: 28.1 fF read where 4.2 fF remained, hold +33.0 ps by the 
 extraction sets no resistance on the via layers, while sign-off's extraction gives each cut the
 platform's value (17.2 ohm on V1 to V3), so the ECO's timer reads the routed wires slightly faster
 than sign-off does.
+
+That optimism costs setup on the mended RTL's placement. In run r41's ECO (record r42) the repair
+rounds ended at +3.0 ps at SS by their timer and the reroute's extraction read -118.6 ps; the
+touch-up's setup round read -4.7 ps and its patch route's extraction -119.8 ps, all on paths from
+the link FIFO's read count into the packer. ``repair_timing`` copies gates and inserts buffers, and
+places a copy near its loads: a copy 196 um (x plus y) from its driver adds no wire delay by the
+session's timer, and once routed the stage into it took 350.5 ps. Run r42's first round read
+-244.4 ps before it and -52.7 ps after it by its timer, its reroute's extraction -89.8 ps, and the
+extraction after its touch-up's patch route -104.7 ps. Trials on r41's rerouted database: placement estimates under the SPEF, so that
+the repair estimates what it changes, stop the repair (EST-0104); global-route parasitics misread
+the block by 40 ps and stop it (RSZ-0074); sizing and pin swaps alone end at -90.8 ps after the
+patch route, since the FIFO's 4,032 entry registers lie over 346 um of the die's width and the
+read selects and the mux reach across them. The flow has no remedy yet.
 
 Up to release 1.0 the ECO's sessions and the hold repair after the tree read their SDC before any
 parasitics. The SDC places the port budgets at the clock's mean arrival (``at_mean_arrival``) as it

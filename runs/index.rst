@@ -428,3 +428,13 @@ overflow is the global router's. A dash means the stage was not reached.
      - see record
      - -
      - ``r41-fixed-outline-placement.rst``
+   * - r42
+     - 66601de, clean checkout
+     - the ECO's touch-up pass (stopped there)
+     - -89.8 (after the ECO's reroute)
+     - -2.410
+     - +10.0 in func120 and shift at FF (ECO estimate)
+     - 3 track units
+     - 0 router violations after detailed routing and the reroute
+     - -
+     - ``r42-clean-build-mended-rtl.rst``

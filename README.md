@@ -38,9 +38,13 @@ bank's gated clock, the die area, and `test=poweron` from all-ones starting valu
 Each of those has a mend since (records r39 to r41): the second touch-up pass, the shift budgets
 measured again once `scan_en` is held at 0, the newest-word registers on the column clock, the
 outline held at the freeze, and the bench's monitor; the four-state simulation's race between
-`clk_cfg` and the core flops is mended too. Run r41 lays out the mended RTL in the freeze's outline
-from a scratch checkout, stage by stage (record r41); no `make signoff` from a clean checkout of
-the present commit has been run, so the present flow and RTL are not through sign-off.
+`clk_cfg` and the core flops is mended too. Run r42, `make signoff` of commit 66601de from a clean
+checkout, lays the mended RTL out in the freeze's outline (record r42). Its routed database, before
+the ECO, meets core skew (72.1 ps at SS, 64.8 ps at FF) and misses core insertion by more than
+before the mend (409.0 ps at SS against r37's 400.5 ps, set by two bank clock pins of column 0);
+the run was stopped in the ECO's touch-up pass and did not reach sign-off. The ECO's routes lose setup on the paths from the link FIFO's read count into the
+packer, which its repairs time without the wires of the cells that they add (known weaknesses,
+Timing ECO). The present flow and RTL are therefore not through sign-off.
 
 ## Targets and results
 
@@ -48,7 +52,7 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells (synthesis) | about 48,000 planned, 144,000 at most | 51,262 (46,446 without buffers and ties); current RTL 53,325 | r27, r41 |
+| Cells (synthesis) | about 48,000 planned, 144,000 at most | 51,262 (46,446 without buffers and ties); current RTL 53,325 | r27, r42 |
 | Crossbar width (`FETCH_WORDS`) | 2 to 4 | 4 (2 cannot serve every footprint) | r01 |
 | Outline | 52% utilization at 2.5:1, at most 102,438 um2 | core 502.362 x 200.88 um, die 504.52 x 203.04 um (102,437.7 um2): passes; current RTL in the same outline, 53.0% at the start (r39, before `flow/floorplan.py` held the outline: 505.44 x 203.58 um, fails) | r27, r41, r39 (1304b1f) |
 | Throughput | 786 Mpixel/s | 786.6 Mpixel/s | r27 |
@@ -58,16 +62,16 @@ Figures of run r34 (commit 84a08e6, one `make signoff` from a clean checkout) un
 | Bench runs on RTL | all pass | all twelve pass, from all-ones, all-zeros and random starting values as well (48 runs) | bench, commit fcafd93 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 19 of 20 (survivors in `doc/known_weaknesses.rst`) | commit 7eefb97 |
 | Line and branch coverage | 90% | passes (99.7% lines, 98.4% branches) | commit 7eefb97 |
-| Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps); current RTL: +0.2 ps in func120 at SS, func90 +291.5 ps | r34, r32, r27, r39 (1304b1f) |
+| Setup, routed, SS, func120 / func90 | 0 | met: +3.4 ps in func120 at SS, +138.6 at TT, +199.9 at FF; func90 +331.4 ps at SS (r32: +0.5 ps; r27: -3.1 ps); current RTL: +0.2 ps in func120 at SS, func90 +291.5 ps (r39); -89.8 ps in func120 at SS after r42's reroute by the ECO's extraction, -104.7 ps after its touch-up's patch route, fails (not through sign-off) | r34, r32, r27, r39 (1304b1f), r42 (66601de) |
 | Hold, routed, SS / TT / FF, functional modes | 0 | met at every corner (+10.0 ps at FF) | r34 |
 | Hold, routed, shift | 0 | met at SS, TT and FF (+10.0 ps at FF; r32: +7.4 ps, r29: -0.018 ps, r23: -12.1 ps); current RTL: fails at FF, output hold -16.0 ps at 11 `s_axi_rdata` ports | r34, r32, r29, r23, r39 (1304b1f) |
-| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock (r39), 414.6 ps on r41's routed database before its ECO (374.8 ps on its tree database), fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f), r41 |
+| Core insertion through the mux, SS | 350 ps | 400.5 ps at SS, fails (r34: 472.1 ps; r32: 483.1 ps; r18: 480.2 ps); current RTL: 484.0 ps at a register on a bank's gated clock (r39), 409.0 ps at a bank clock pin on r42's routed database before its ECO (372.8 ps on its tree database; r41: 414.6 ps), fails | r37 (e47f63c), r34 (84a08e6), r32 (43741c6), r18 (5dc520b), r39 (1304b1f), r42 (66601de) |
 | Insertion to the cfg registers, SS | 420 ps | 392.1 ps, passes (r34: 457.1 ps; r18: 417.7 ps); current RTL from a clean checkout: 356.2 ps, passes | r37 (e47f63c), r34 (84a08e6), r18 (5dc520b), r39 (1304b1f) |
-| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock (r39); 73.7 ps at SS and 62.4 ps at FF on r41's routed database before its ECO, passes | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r41 |
+| Core skew, every sink with macros, late and early at SS and FF | 80 ps | 62.3 ps at SS, 61.7 ps at FF, passes (r34: 65.0 / 81.1 ps); current RTL: 150.3 ps late at SS, fails, set by the registers on a bank's gated clock (r39); 72.1 ps at SS and 64.8 ps at FF on r42's routed database before its ECO, passes | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r42 (66601de) |
 | Clock slew, port skew, clock structure | sign-off's limits | pass in sign-off | r34 |
 | Slew / capacitance | 0.32 ns / Liberty's | within the limits at every pin, mode and corner (r27: slew over at 20 / 1 / 0 pins at SS / TT / FF; r23: 92 / 46 / 49); current RTL: slew over at 25 / 22 / 22 pins (r39), at no pin by the ECO's timer after the second touch-up pass (r40, no sign-off) | r34, r27, r23, r39 (1304b1f), r40 (41cc1d8) |
 | SLVT share of cells | 25% at most | 9.45%; current RTL 12.74% | r34, r39 (1304b1f) |
-| Global routing | no overflow | 14 track units over after the extra iterations, each gcell one over, most between channel 3's banks and the east region (r34: 25; current RTL: 19 in r39, 2 in r41) | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r41 |
+| Global routing | no overflow | 14 track units over after the extra iterations, each gcell one over, most between channel 3's banks and the east region (r34: 25; current RTL: 19 in r39, 3 in r42) | r37 (e47f63c), r34 (84a08e6), r39 (1304b1f), r42 (66601de) |
 | Detailed routing, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs and routing pass | r34 |
 | Static IR drop | 3% of 0.63 V | passes, 1.18% (estimate: typical-only SRAM views) | r34 |
 | Power | | 96.45 mW, passes its limit (estimate) | r34 |
@@ -85,14 +89,15 @@ Closed in sign-off on run r34's database, built by one `make signoff` from a cle
 function on RTL and both netlists, throughput, latency, the mode switch, the outline, setup and
 hold in every mode and corner, slew and capacitance, routing, DRC and LVS, the power grid, scan
 shift, clock slew and the port budgets. Run r37 closes core skew and cfg insertion with the
-routed trunk; on the current RTL cfg insertion holds (356.2 ps in r39) and core skew fails again
-(150.3 ps), set by the registers on a bank's gated clock.
+routed trunk. On the current RTL, run r42's routed database meets core skew (72.1 ps at SS) and
+cfg insertion (388.3 ps at SS) by the project's clock check, before the ECO; sign-off has not
+measured them.
 
 Open: core insertion through the mux (400.5 ps at SS in run r37 against 350; `signoff/pending`,
-after four attempts, with the latency budget in the specification, section Clock structure); for
-the current RTL, one `make signoff` from a clean checkout of the present commit, which is the first
-sign-off of the second touch-up pass, the shift budgets, the newest-word registers on the column
-clock, the fixed outline and the present placement settings; then release 1.1.
+after four attempts, with the latency budget in the specification, section Clock structure), and
+on the current RTL 409.0 ps before r42's ECO; setup after the ECO's routes on the current RTL's
+placement (record r42; known weaknesses, Timing ECO); then one `make signoff` from a clean
+checkout that reaches sign-off with the current RTL, and release 1.1.
 
 ## Tools
 
