@@ -351,7 +351,9 @@ built without it.
        macro branch), which routed on M2 to M4 come slower than the M5 estimate.
      - minor
      - Bound the span of a half-tap group. Built: at most 100 um (x plus y) a group.
-     - Run r37: the trunk routed again at global routing on the final placement, its guides put back; detailed routing, the ECO's reroute and touch-up route end with 0 violations and the trunk on M6 and M7. The check is not built0
+     - Run r44, with the core taps' and half-taps' nets routed on M6 and M7 as well: core
+       insertion 384.7 ps and core skew 55.4 ps at SS on the final database (r42, unbounded:
+       409.8 and 72.9 ps)
    * - T11
      - Cells are placed and legalized next to the trunk after it is routed (trim copies, repairs,
        hold cells, the ECO), and its nets are excluded from slew repair.
@@ -359,7 +361,7 @@ built without it.
      - Sign-off's DRC and clock slew judge it.
      - Run r37: sign-off's drc and clocks (clock slew) pass; its grid and ir checks fail on
        the 18 trunk buffers, left off the supply nets because ``global_connect`` skips a cell
-       not to be touched (fixed in commit 7621f0e, not yet built)
+       not to be touched (fixed in commit 7621f0e). Run r44: drc, clocks, grid and ir pass
    * - T12
      - The branch trim's steps (15 ps at SS, 10 ps at FF) are not measured: a ``BUFx4f`` into a
        ``BUFx16f`` takes 17.2 ps at SS and 10.2 ps at FF, so up to 20 ps of overshoot at eight.

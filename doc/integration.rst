@@ -9,18 +9,15 @@ sit. Power enters on M8 and M9 straps that cover the block. The ports, registers
 outcome of every collision are given in the interface document, and the design in the
 specification.
 
-The block is not signed off: run r34 (commit 84a08e6, one ``make signoff`` from a clean
-checkout and an empty build folder) passes the complete sign-off (SIGNOFF PASS), but the
-project's own clock check misses core skew at FF (81.1 ps, limit 80), core insertion (472.1 ps at
-SS, limit 350) and cfg insertion (457.1 ps at SS, limit 420). r34's routed database is the base
-for the hand-off. Run r37 (commit e47f63c, the clock trunk routed first on M6 and M7) meets core
-skew and cfg insertion and misses core insertion (400.5 ps), but its sign-off fails the grid and
-IR drop checks on 18 trunk buffers left off the supply nets, so its database is not handed off.
-Both carry the RTL before commit 25468ba. The current RTL differs at the ports in four ways, all
-given in the interface document: host requests are ignored while the host domain is in reset, the
-lines before the first band read after a core reset are black, a row whose last pair comes just
-before its deadline no longer races, and the link input takes pairs from the second ``clk_link``
-edge after its resets rise. No layout of it has passed sign-off yet. Release 1.0 (run r23, commit 949750c) was SIGNOFF OPEN. Every clock is
+The block is not signed off: run r44 (commit 5ff8fc0, one ``make signoff`` from a clean
+checkout and an empty build folder) passes the complete sign-off (SIGNOFF PASS) and every own
+check but one, core insertion through the mux (384.7 ps at SS, limit 350). r44's final database
+is the base for the hand-off, and the views below are written from it. It carries the current
+RTL, which differs from release 1.0's at the ports in four ways, all given in the interface
+document: host requests are ignored while the host domain is in reset, the lines before the first
+band read after a core reset are black, a row whose last pair comes just before its deadline no
+longer races, and the link input takes pairs from the second ``clk_link`` edge after its resets
+rise. Release 1.0 (run r23, commit 949750c) was SIGNOFF OPEN. Every clock is
 distributed by a designed structure (specification, section Clock structure). Figures below that name an older run (r15, r16) were not measured again on the
 structure; each names its run.
 
@@ -97,25 +94,24 @@ The host arcs are exact only at the 4 fF load on ``cfg_clk_out`` that the constr
 The views carry no derate on their checks. Each Liberty view holds the latest arrival at every
 output and its early copy (``_early``) the earliest, so a top reads the early copy for min analysis
 (``read_liberty -min`` in OpenSTA). Both cannot sit in one file, because a Liberty reader keeps one
-arc per pin pair and edge, and ``s_axi_rvalid`` shows the difference: its latest path starts at
-the cfg reset synchronizer (675.9 ps at func90 SS) and its earliest at the state register (485.4
-ps). Before the early copies (release 1.0 to run r34) that port's earliest arrival came 124.6 ps
-late in the views.
+arc per pin pair and edge, and ``s_axi_rvalid`` shows the difference: in run r44 its latest
+arrival at func90 SS is 570.8 ps and its earliest 466.3 ps (in run r34 the latest path started at
+the cfg reset synchronizer and the earliest at the state register). Before the early copies
+(release 1.0 to run r34) that port's earliest arrival came 124.6 ps late in the views.
 
 ``make views-compare`` times the views against the block's own timing: a setup and a hold limit on
 two ports of each input interface and the latest and earliest arrival on two ports of each output
-interface, in each mode at SS and FF (104 figures). On run r34's final database, with its views
-written again by the present scripts, the input setup limits come out up to 37.1 ps optimistic
-(``scan_in[5]``, shift at SS), the input hold limits up to 28.0 ps optimistic (``link_data[60]``,
-shift at SS; the writer always takes the larger margin), the earliest output arrivals 0.1 to 10.0
-ps late and the latest from 1.9 ps early to 8.5 ps late. Every host and panel output in func90 at
-SS, measured apart from the comparison, comes 4.7 to 8.8 ps late at its earliest arrival. On run
-r37's final database the same comparison gives input setup limits up to 46.3 ps optimistic and
-input hold limits up to 37.4 ps optimistic (both ``scan_in[11]``, shift at SS), earliest output
-arrivals 0.0 to 9.6 ps late and the latest from 2.0 ps early to 8.5 ps late. A hold margin of 40 ps
-across the block's boundary covers every compared figure of both runs; flat timing with ``lsr.v``
-and ``lsr.spef`` needs none. The forwarded clock's own arc is late only: the early latency
-of ``cfg_clk_out`` comes 26.4 ps late at func90 SS, which is optimistic for setup at the AXI master.
+interface, in each mode at SS and FF (104 figures). On run r44's final database and its views,
+the input setup limits come out up to 56.5 ps optimistic and the input hold limits up to 51.0 ps
+optimistic (both ``link_data[15]``, shift at SS; the writer always takes the larger margin), the
+earliest output arrivals 0.1 ps early to 9.1 ps late and the latest from 2.2 ps early to 9.6 ps
+late. The largest hold figures lie on ports with over 400 ps of hold slack in the block; on
+``scan_in[14]``, the compared port with the least (37.5 ps at SS), the view is 17.7 ps
+optimistic. A hold margin of 55 ps across the block's boundary covers every compared figure of
+r44 (on run r34's database the largest were 37.1 and 28.0 ps, on run r37's 46.3 and 37.4 ps,
+which a margin of 40 ps covered); flat timing with ``lsr.v`` and ``lsr.spef`` needs none. The
+forwarded clock's own arc is late only: the early latency of ``cfg_clk_out`` comes 14.4 to 24.5
+ps late (run r44), which is optimistic for setup at the AXI master.
 
 Clocks
 ------
@@ -222,10 +218,10 @@ that database with the gates and pin buffers as the flow now builds them.
      - 80 ps
 
 func90 shares every cell after the OR2 with func120 and reads the same skew. Routed, on run
-r34's final database with its SPEF: core insertion 472.1 ps at SS and 349.0 ps at FF, cfg
-insertion 457.1 / 327.7 ps, core skew 65.0 ps at SS and 81.1 ps at FF; ``cfg_clk_out`` reaches
-its pin 449.2 ps (rise) after ``clk_a`` at SS and 318.9 ps at FF at a 4 fF load (the views'
-figures, ``make views``).
+r44's final database with its SPEF: core insertion 384.7 ps at SS and 263.4 ps at FF (func90
+386.4 and 264.7 ps), cfg insertion 387.4 / 268.6 ps, core skew 55.4 ps at SS and 47.9 ps at FF;
+``cfg_clk_out`` reaches its pin 391.6 ps (rise) after ``clk_a`` at SS and 268.1 ps at FF at a
+4 fF load (the views' figures, ``make views``).
 
 Clock select
 ~~~~~~~~~~~~
@@ -243,9 +239,9 @@ stopped until the old source runs again.
 
 The line in progress is stretched and the following lines run at the new rate. With the link
 paced from ``SCAN_ROW``, the first 12 lines after a switch scan without a race flag (bench run
-``test=switch``, run r15's sign-off). Run r15's mode-switch simulation with the layout's delays
-found the narrowest phases at the mux output to be 485.9 ps high and 500.1 ps low at SS (limit
-482.3 ps) and 490.1 and 495.9 ps at FF (limit 487.4 ps), over 36 switches each way.
+``test=switch``, run r44's gate simulations). Run r44's mode-switch simulation with the layout's
+delays found the narrowest phases at the mux output to be 496.1 ps high and 489.9 ps low at SS
+(limit 486.8 ps) and 492.5 and 493.5 ps at FF (limit 490.9 ps), over 36 switches each way.
 
 Resets
 ------
@@ -414,12 +410,13 @@ chip's supply must land on them from above or join them at the block's edge. The
 
 The specification and the sign-off's limits give the block 3% of the 0.63 V supply, 18.9 mV on
 each rail, measured from its own M9 pins at the workload's power. The drop of the chip's grid
-above the pins adds to it and is the chip's to budget. Run r15's sign-off found 12.9 mV on
-``VDD`` and 10.5 mV on ``VSS`` (static, ideal supplies at the M9 shapes, TT at 0.70 V, func120
-workload), which it reports as 1.84% and 1.50% of 0.70 V. Both worst points lie at the south
-edge beside that run's clock root (x 268.9 um). The block therefore used 12.9 mV of its
-18.9 mV share and left 6.0 mV. Run r15's power was 96.7 mW at TT on the workload, 82.0 mW of it
-in the macros and 7.4 mW in the tree builder's clock network. Power and IR drop are estimates (typical-only SRAM views).
+above the pins adds to it and is the chip's to budget. Run r44's sign-off found 8.0 mV on
+``VDD`` and 5.8 mV on ``VSS`` (static, ideal supplies at the M9 shapes, TT at 0.70 V, func120
+workload), which it reports as 1.15% and 0.83% of 0.70 V. Both worst points lie at the first
+coefficient table macro in the north-east corner (x 495.1 um). The block therefore uses 8.0 mV of
+its 18.9 mV share and leaves 10.9 mV. Run r44's power is 97.15 mW at TT on the workload, 82.0 mW
+of it in the macros and 7.6 mW in the clock network. Power and IR drop are estimates
+(typical-only SRAM views).
 
 Test
 ----
@@ -458,7 +455,7 @@ runs as in the functional modes, clocked by ``scan_clk``, with ``clk_cfg`` equal
 clock.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one clock domain. The
-view ``lsr_scan_chains.tsv`` lists every chain as stitched. The stitch step of run r15 wrote these
+view ``lsr_scan_chains.tsv`` lists every chain as stitched. The stitch step of run r44 wrote these
 lengths:
 
 .. list-table::
@@ -469,50 +466,44 @@ lengths:
      - Domain
      - Flip-flops
      - Output inverted
-   * - 0, 1, 2, 7, 9, 11, 12, 13, 14
+   * - 0, 1, 2, 6, 10, 11, 12, 13, 14
      - core
-     - 712 (chain 0), 713
-     - every chain but 0
-   * - 3, 4, 5, 6, 8, 10
+     - 714 (chains 0, 10), 715
+     - every chain but 0 and 10
+   * - 3, 4, 5, 7, 8, 9
      - link
-     - 684 (chains 3, 6), 685
-     - chains 4, 5, 8, 10
+     - 674, 675 (chain 9)
+     - chain 9
    * - 15
      - cfg
      - 191
      - yes
 
-That is 10,715 scan flip-flops. A full load takes 713 ``scan_clk`` cycles (7.13 us). The
-shift simulation on run r15's final netlist shifted a pattern through all 16 chains as described
-(777 cycles).
+That is 10,669 scan flip-flops. A full load takes 715 ``scan_clk`` cycles (7.15 us). The
+shift simulation on run r44's final netlist shifted a pattern through all 16 chains as described
+(779 cycles).
 
 In shift, the core and cfg registers take ``scan_clk`` through the same root and trunk, so
 their port registers lie within the cfg clock's lead over the core (about 90 ps at SS, where
 the divider's flop is bypassed) of each other. The link registers take it through the two
-repeaters and the link tap. The flow repairs shift hold after the tree and in its ECO; run r23
-meets shift setup at every corner and shift hold at SS and TT, and misses shift hold at FF by
-12.1 ps (17 endpoints, host inputs to the cfg registers; open items below). The shift simulation
-of run r23's final netlist shifted all 16 chains as described (777 cycles).
+repeaters and the link tap. The flow repairs shift hold after the tree and in its ECO, and run
+r44 meets shift setup and hold at every corner (hold +10.0 ps at FF).
 
 Open items
 ----------
 
-The block is not signed off. Every check that the sign-off leaves open stands in
-``signoff/pending`` with its figure, run and cause, and the weaknesses of the flow, the clock
-structure and the views are listed in the known weaknesses document (sections Clock structure,
-Hold, and Checks and views). These bear on the chip:
+The block is not signed off. The one own check that run r44 misses stands in ``signoff/pending``
+with its figure, run and cause, and the weaknesses of the flow, the clock structure and the views
+are listed in the known weaknesses document (sections Clock structure, Hold, and Checks and
+views). These bear on the chip:
 
-- The insertion through the mux misses its limit: 472.1 ps at SS in run r34 (490.9 ps in run
-  r23, 480.2 ps in run r18; limit 350 ps), and the insertion to the cfg registers 457.1 ps
-  (497.0 ps in r23, 417.7 ps in r18; limit 420 ps). The chip's clock tree must balance against the block's arrivals, not against these
-  limits.
-- Routed, the structure passes sign-off's clock slew, port skew and tree checks (runs r18, r20,
-  r23, r32 and r34). The port slacks, power and IR drop figures above that name run r15 were not measured
-  again. In run r23's sign-off the output setup and output hold items passed in every mode and
-  corner, power (96.5 mW) and IR drop passed; input ports are timed within the setup and hold
-  items, where the host inputs ``s_axi_wdata`` and ``s_axi_wstrb`` miss hold in shift at FF by up
-  to 12.1 ps against the cfg registers.
-- Slew (92 pins at SS) and one capacitance pin are open inside the block; setup and the
-  functional modes' hold are met at every corner (``signoff/pending``).
+- The insertion through the mux misses its limit: 384.7 ps at SS in run r44 (400.5 ps in run
+  r37, 472.1 ps in run r34; limit 350 ps). The insertion to the cfg registers, 387.4 ps, is
+  within its limit of 420 ps. The chip's clock tree must balance against the block's arrivals,
+  not against these limits.
+- Routed, the structure passes sign-off's clock slew, port skew and tree checks (run r44). Its
+  setup and hold items, the ports' among them, pass in every mode and corner, and so do slew
+  and capacitance; power (97.15 mW) and IR drop (1.15%) pass as estimates. The port slacks
+  above that name run r15 were not measured again.
 - Hold across the block's boundary must be timed flat, or with the views' margin (`Hand-off
   views`_).

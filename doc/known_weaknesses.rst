@@ -67,16 +67,17 @@ Its own weaknesses:
   the write data (3,023 after the tree in run r37). The lead is set on the tree database: on run
   r42's routed database the clock pins of column 0's banks 1 and 3 came latest of all core sinks
   (409.0 and 407.7 ps at SS, against 400.9 ps for the latest register), behind channel 0's tap
-  trim buffer and a south half-tap whose net spans 161.7 um.
+  trim buffer and a south half-tap whose net spans 161.7 um. On run r44's final database the
+  banks' clock pins came 329.3 to 381.6 ps at SS, the latest register 384.7 ps.
 - Half-tap groups are bounded at 100 um (x plus y). The clock nets below the taps came 25 to 47 ps
   later routed than the tree step's estimate (run r42, by sink) and up to 59 ps where a half-tap
   net crossed a crowded crossing (run r43), unevenly: the branch trim aims every branch at the
   latest one by the estimate, so a trimmed branch whose wires come slower routed than the latest
   one's passes it. The taps' and half-taps' nets are now routed with the trunk on M6 and M7 at
-  global routing (commit 1e1e4f4); on a trial's routed database of that flow (r42's placement,
-  before the ECO; record r43, section Next flow) core insertion came to 386.3 ps and core skew to
-  57.0 ps at SS, but no clean run of it has been measured, and the branch nets below the half-taps
-  still route with the other nets on M2 to M7.
+  global routing (commit 1e1e4f4). On run r44's final database core insertion came to 384.7 ps
+  and core skew to 55.4 ps at SS (tree database: 368.3 and 47.9 ps). The branch nets below the
+  half-taps still route with the other nets on M2 to M7, and r44's latest sink sits behind a
+  branch trim buffer whose input net spans 92.1 um.
 - The trunk's cells are fixed and its nets and buffers excluded from every repair, so a slew or
   capacitance miss on a trunk net could only be mended by hand; sign-off's clock slew judges it.
 - Clock gates are cloned by the structure (1,211 copies). Each copy takes its gate's enable and
@@ -122,8 +123,8 @@ link FIFO's read count through its read-select buffers into the packer (-119.7 p
 setting of r41 and r42, against +6.7 ps in r39). The FIFO's read selects fan out to every entry,
 so their buffering depends on where the placer puts the entries. A placement region that held
 them within 160 um met setup at placement but crowded the channel round it (run r43; specification,
-section Floorplan), and is not in the flow; the ECO's swap rounds closed these paths on r42's
-layout (+7.0 ps at SS).
+section Floorplan), and is not in the flow; the ECO's swap rounds close these paths (+5.1 ps at SS
+in run r44, 557 cells to SLVT).
 
 The tree step routes the trunk, and global routing routes it again after the repairs between them.
 The access points of the first route are removed before the second: kept, the detailed router
@@ -177,7 +178,10 @@ extraction after its touch-up's patch route -104.7 ps. Trials on r41's rerouted 
 the repair estimates what it changes, stop the repair (EST-0104); global-route parasitics misread
 the block by 40 ps and stop it (RSZ-0074); sizing and pin swaps alone end at -90.8 ps after the
 patch route, since the FIFO's 4,032 entry registers lie over 346 um of the die's width and the
-read selects and the mux reach across them. The flow has no remedy yet.
+read selects and the mux reach across them. In run r44 the first round read -234.7 ps before it
+and -26.8 ps after it by its timer, the reroute's extraction -109.8 ps and the extractions after
+the two touch-up patch routes -87.8 and -88.3 ps. Only the swap rounds close what the routes leave
+(+7.0 ps after r42's continuation, +5.1 ps in r44), at 557 cells to SLVT in r44.
 
 Up to release 1.0 the ECO's sessions and the hold repair after the tree read their SDC before any
 parasitics. The SDC places the port budgets at the clock's mean arrival (``at_mean_arrival``) as it
@@ -277,9 +281,9 @@ leaves out, so that both sources carry their delays.
 
 The Liberty views come from ``write_timing_model``, which sets the derates aside and keeps only
 the latest path of a clock-to-output arc; an early copy of each view moves every output's arc to
-its earliest arrival for min analysis. Against the block's own timing on run r34's database (views
-written again by the present scripts), input setup limits come out up to 37.1 ps optimistic and
-input hold limits up to 28.0 ps optimistic, since the writer takes the larger margin of a check,
-and earliest output arrivals up to 10.0 ps late (run r37: 46.3, 37.4 and 9.6 ps), so hold across
-the block's boundary must be timed flat with the netlist and SPEF, or with 40 ps of margin. The forwarded clock's arc is late only.
+its earliest arrival for min analysis. Against the block's own timing on run r44's database,
+input setup limits come out up to 56.5 ps optimistic and input hold limits up to 51.0 ps
+optimistic, since the writer takes the larger margin of a check, and earliest output arrivals up
+to 9.1 ps late (run r34: 37.1, 28.0 and 10.0 ps; run r37: 46.3, 37.4 and 9.6 ps), so hold across
+the block's boundary must be timed flat with the netlist and SPEF, or with 55 ps of margin. The forwarded clock's arc is late only.
 The host arcs are exact only at the 4 fF load on ``cfg_clk_out`` that the constraints give.

@@ -431,12 +431,12 @@ The budget below splits the insertion limits over the levels of the structure. E
 the late arrival at SS, derated by 5%, from the output of the level before it to the output of its
 own cell, along the latest sink's path. The measured columns come from run r35's tree database
 (run r34's placement, the trunk routed and extracted, the other nets on placement parasitics) and
-from run r37's final database with its SPEF; the budget's routing row is what the routed block
-adds to the tree database's figures.
+from the final databases of runs r37 and r44 with their SPEF; the budget's routing row is what the
+routed block adds to the tree database's figures in r37.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 8 12 15 15 14
+   :widths: 32 7 11 13 13 12 12
 
    * - Segment, through the mux
      - Cells
@@ -444,53 +444,62 @@ adds to the tree database's figures.
      - r35 tree, SS
      - r37 routed, SS
      - r35 tree, FF
+     - r44 routed, SS
    * - Pin buffer, mux gate, OR2, select and root
      - 5
      - 100 ps
      - 114.6 ps
      - 115.3 ps
      - 69.0 ps
+     - 114.0 ps
    * - Riser to the centre driver (100 um, M7)
      - 1
      - 35 ps
      - 39.9 ps
      - 48.7 ps
      - 29.0 ps
+     - 45.8 ps
    * - Level A (140 um, M6)
      - 1
      - 40 ps
      - 45.0 ps
      - 58.3 ps
      - 33.6 ps
+     - 60.0 ps
    * - Tap (east region: 44 um on M6, 55 um on M7)
      - 1
      - 35 ps
      - 39.7 ps
      - 41.4 ps
      - 30.5 ps
+     - 31.3 ps
    * - Half-tap
      - 1
      - 25 ps
      - 26.8 ps
      - 26.0 ps
      - 17.2 ps
+     - 27.9 ps
    * - Branch with its net
      - 1
      - 40 ps
      - 52.2 ps
      - 63.9 ps
      - 40.7 ps
+     - 51.5 ps
    * - Gate and leaf
      - 1
      - 40 ps
      - 46.3 ps
      - 46.9 ps
      - 30.2 ps
+     - 54.2 ps
    * - Routing
      - 
      - 35 ps
      - 
      - 35.9 ps above r35
+     - 
      - 
    * - Latest core sink
      - 11
@@ -498,6 +507,7 @@ adds to the tree database's figures.
      - 364.6 ps
      - **400.5 ps**
      - 250.3 ps
+     - **384.7 ps**
 
 .. list-table::
    :header-rows: 1
@@ -508,43 +518,43 @@ adds to the tree database's figures.
      - Budget
      - r35 tree, SS
      - r37 routed, SS
-     - 
+     - r44 routed, SS
    * - Pin to the divider's select output
      - 6
      - 180 ps
      - 178.5 ps
      - 178.7 ps
-     - 
+     - 177.3 ps
    * - cfg root
      - 1
      - 25 ps
      - 25.8 ps
      - 25.6 ps
-     - 
+     - 25.6 ps
    * - Repeater (140 um)
      - 1
      - 45 ps
      - 41.9 ps
      - 43.3 ps
-     - 
+     - 44.4 ps
    * - cfg tap (140 um)
      - 1
      - 45 ps
      - 45.9 ps
      - 48.4 ps
-     - 
+     - 48.9 ps
    * - Branch with its net
      - 1
      - 50 ps
      - 49.9 ps
      - 59.6 ps
-     - 
+     - 65.5 ps
    * - Gate and leaf
      - 1
      - 40 ps
      - 36.2 ps
      - 36.3 ps
-     - 
+     - 25.7 ps
    * - Routing
      - 
      - 35 ps
@@ -556,7 +566,7 @@ adds to the tree database's figures.
      - **420 ps**
      - 378.2 ps
      - **392.1 ps**
-     - 
+     - **387.4 ps**
 
 The cfg budget holds routed with 27.9 ps to spare, since the trunk's M6 and M7 runs halve what
 the repeater and the cfg tap took on run r34's routed database (77.1 and 83.0 ps). The core budget
@@ -567,6 +577,13 @@ latest sink, a sampler register in the east region, comes at 400.5 ps. The large
 the level-A run (18.3 ps), the branch (23.9 ps), the mux's cone (15.3 ps) and the riser (13.7 ps). That branch's gates lie up to 60 um from it, because the sampler's registers spread
 along the east region's south half. Splitting the branches near the latest in two (record r35,
 second trial) made the sink later, not earlier, since each split added a load to its half-tap.
+
+In run r44, whose flow routes the core taps' and half-taps' nets with the trunk on M6 and M7, the
+latest core sink is a chain register below channel 1's tap (the net into the tap 94.5 um) at 384.7 ps. Its
+branch row holds one trim buffer (27.1 ps with its input net of 92.1 um), and its gate and leaf
+take 54.2 ps. The riser and level A are as slow as in r37 (105.8 ps against 107.0 ps), and the
+mux's cone is still 14 ps over its share. The latest cfg register comes at 387.4 ps, 32.6 ps
+within its limit.
 
 Two changes would gain more. With the mux at the centre of the spine, the root's run up the riser
 would become the pin buffers' runs to the mux, the same 100 um of wire behind a ``BUFx12f``

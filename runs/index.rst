@@ -450,3 +450,14 @@ overflow is the global router's. A dash means the stage was not reached.
      - 46 router violations after detailed routing
      - -
      - ``r43-fifo-region-and-half-tap-span.rst``
+   * - r44
+     - 5ff8fc0, clean checkout, one ``make signoff``
+     - GDS, complete sign-off (SIGNOFF PASS), own checks (core insertion 384.7 ps at SS over its
+       limit, the rest pass), views
+     - +5.1 (routed, sign-off)
+     - 0
+     - +10.0 at FF in every mode
+     - 2 track units
+     - 0 router violations; sign-off: drc, lvs, routing pass
+     - 9,967 cells, 45,410 macros
+     - ``r44-clean-build-tap-nets-routed-first.rst``
