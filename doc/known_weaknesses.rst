@@ -77,7 +77,9 @@ Its own weaknesses:
   global routing (commit 1e1e4f4). On run r44's final database core insertion came to 384.7 ps
   and core skew to 55.4 ps at SS (tree database: 368.3 and 47.9 ps). The branch nets below the
   half-taps still route with the other nets on M2 to M7, and r44's latest sink sits behind a
-  branch trim buffer whose input net spans 92.1 um.
+  branch trim buffer whose input net spans 92.1 um. The late end is dense, not a few branches:
+  in r44, 1,683 of 6,473 core sinks come after 370 ps and 4,508 after 360 ps at SS, and the
+  path common to all of them takes 219.8 ps to level A's output.
 - The trunk's cells are fixed and its nets and buffers excluded from every repair, so a slew or
   capacitance miss on a trunk net could only be mended by hand; sign-off's clock slew judges it.
 - Clock gates are cloned by the structure (1,211 copies). Each copy takes its gate's enable and

@@ -275,6 +275,10 @@ first north half-tap: the root's output at 114.0 ps, the centre driver 159.8 ps,
 buffer 219.8 ps, channel 1's tap 251.1 ps, the half-tap 279.0 ps (its net 65.3 um), one branch
 trim buffer 306.1 ps (its input net 92.1 um), the branch 330.5 ps, the clock gate 378.1 ps and the
 register 384.7 ps. The latest cfg register, ``axi_slave.access_address[11]``, comes at 387.4 ps.
+The same check's arrivals of the 6,473 core sinks (``--arrivals``, func120, SS) show how dense the
+late end is: 79 sinks come after 380 ps, 467 after 375 ps, 1,683 after 370 ps and 4,508 after 360
+ps. Trimming the latest branches alone therefore cannot bring core insertion to 350 ps; the path
+common to every core sink takes 219.8 ps to level A's output.
 
 The run took 2 h 56 min from the start to the end of the own checks; the views were written from
 its final database.
